@@ -1,0 +1,67 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements with concrete cases, recomputing its budgets, and keeping only
+faults that could be shown. A second reading of the plan later added the cases
+S1 to S6. Each fault below was fixed in the plan or the specification before
+the RTL was written. The last column names the testbench run (``+test=`` of
+the top-level testbench), assertion or flow check that covers it.
+
+==  ==========================================  ========  ==========================================  ==========================================
+id  failing case                                severity  fix                                         covered by
+==  ==========================================  ========  ==========================================  ==========================================
+R1  A core reset with the lane disabled          high      Stripe gates held open in reset. Flags,     ``reset_core`` (every lane disabled);
+    reaches no stripe flop because the gates               ``dac_valid``, DAC codes, state copies and  RTL assertion that the state copies are
+    are closed, so ``dac_valid`` and the state             stage control are reset synchronously.      equal; four-state reset run (not built
+    copies keep power-up values.                           SRAM reads are off in reset.                yet)
+R2  A lane disabled in traffic closes its        high      ``host_ready`` falls first and the          ``enable``
+    gates with beats inside, and codebook                  pipeline drains before the gates close.
+    access to gated SRAMs silently fails.                  The SRAMs have their own gate.
+R3  A monitor reset alone restarts one FIFO      high      Either reset empties both sides of the      ``reset_mon``, ``reset_all``
+    pointer, so the other side reads stale                 FIFO through a synchronizer in the other
+    entries, and a core reset alone replays                domain. Samples with a tag that is not
+    samples.                                               outstanding are dropped and counted.
+R4  Strobes continue through an update scan     medium    At most 8 tags outstanding, retired on      ``adapt``
+    and overflow the 8-entry FIFO, and a late              return or time-out. Strobing stops and
+    sample reads a newer context.                          the tags drain before a scan.
+R5  AXI base writes and an adaptation push      medium    One writer of the table port. A push of     ``tables``
+    interleave, so the active table mixes two              eight levels and its commit is one
+    writers.                                               sequence that nothing interrupts.
+R6  The strobe names no symbol, so the          high      The strobe carries lane and symbol, at a    ``adapt``
+    monitor cannot sample the one the context              fixed offset of 4 cycles from the beat on
+    describes.                                             ``dac_code``.
+R7  Error sums are never cleared, and           high      The scan clears each entry it reads, and a  ``adapt`` (gate-level runs start from
+    power-up SRAM contents enter the first                 clear pass runs after core reset and on     random SRAM contents)
+    sums.                                                  each enable of adaptation.
+R8  The drop split of 1.0% in the partition     high      Split 0.5% in the partition and 2.5% at     drop analysis at both levels and the sum
+    and 2.0% at the top fails at the top with              the top. Bumps at most 40 um apart on       per rail (not run yet)
+    the stated bump pitch.                                 each rail, feed spread under each bump.
+R9  The top's own ``clk`` sinks have no         high      One insertion target for every ``clk``      flat timing across the hierarchy at SS
+    insertion target, so host inputs miss                  sink at the top, equal to the arrival at    and FF (not built yet)
+    hold at FF or ``axi_clk`` arrives early                the partition registers. The ``axi_clk``
+    at the 2:1 handover.                                   tree is built to the same insertion.
+S1  Codebook SRAMs rotated by 90 degrees        high      SRAMs upright in two rows of four, only     floorplan check of macro orientation in
+    turn their fins and gates across those of              R0, MX, MY and R180. Stripes, outline and   the flow
+    every other device, which a FinFET process             top stack derived again.
+    does not allow.
+S2  A reset asserted asynchronously a few ps    high      Assertion synchronized as well as release,  ``reset_all`` (reset in each cycle of a
+    before an edge reaches synchronous logic,              by three plain flip-flops in each domain.   transfer between clocks); crossings check
+    SRAM enables and clock-gate enables inside             Minimum reset lengths include the           of the reset scheme at sign-off
+    their setup windows.                                   synchronizer delay.
+S3  The adaptation unit's clock gate is         medium    Gate held open in reset. Afterwards it      ``reset_core``, ``adapt`` (adaptation
+    closed during reset, so its reset never                closes only when the unit is idle, so a     turned off during an update)
+    acts, and turning adaptation off during a              running update finishes first.
+    scan freezes it half done.
+S4  After an AXI reset alone, a new read        medium    The AXI reset reaches the bridge, which     ``reset_axi``
+    receives the response of a read that an                cancels a waiting request and discards an
+    update scan held off.                                  old response. Ready stays low until the
+                                                           bridge is idle.
+S5  The lane keeps adapted codes after the      medium    Turning adaptation off and the end of a     ``tables``, ``adapt``, ``reset_core``
+    offsets are cleared by turning adaptation              core reset each push all lanes.
+    off or by a core reset.                                ``host_ready`` stays low until the reset
+                                                           push is committed.
+S6  Stale pipeline data enters the precoder     high      Every beat carries a live flag. The state   ``enable``, ``traffic``; gate-level runs
+    state when a lane is enabled, shifting                 is 0 for the first live beat and advances   from random start states
+    every later level by a constant.                       only on live beats.
+==  ==========================================  ========  ==========================================  ==========================================

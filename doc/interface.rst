@@ -1,0 +1,481 @@
+Interface
+=========
+
+Gondel-MAP maps host FEC data onto geometrically shaped PAM8 symbols for
+four optical lanes. The top level ``gondel_map`` contains four copies of the
+partition ``map_lane`` (``u_lane0`` to ``u_lane3``, optical lanes 0 to 3), an
+AXI4-Lite register port, the adaptation unit and the clock and reset logic.
+This page specifies what is seen at the ports and registers of both levels.
+All cycle counts are ``clk`` cycles unless a clock is named.
+
+``LANES`` is the number of symbol lanes per partition, a multiple of 8 from 56
+to 64, and ``GROUPS`` is ``LANES/8``. The value in force is given in
+:doc:`plan`. Widths below are written for ``LANES`` = 64 where a number reads
+more easily.
+
+Conventions
+-----------
+
+Cycle *n* is the interval after rising edge *n* of ``clk``. A register
+loaded at edge *n* drives its output during cycle *n*, and a receiver samples
+that value at edge *n+1*. A transfer on a valid/ready pair takes place at an
+edge where both are 1. Vectors are little-endian: bit 0 is the least
+significant.
+
+Symbol mapping
+--------------
+
+Host data
+~~~~~~~~~
+
+One beat of ``map_lane`` carries ``GROUPS`` groups of 22 bits on
+``host_data``. Group *g* occupies bits ``22g+21`` to ``22g``. Within a group,
+bits 7 to 0 are the shaping index *a* and bits 21 to 8 are the coset bits
+``c[13:0]`` (group bit 8 is ``c[0]``).
+
+Codebook
+~~~~~~~~
+
+Each partition holds ``GROUPS`` codebook SRAMs of 256 words by 32 bits, which
+normally all hold the same table. Group *g* reads word *a* of SRAM *g*. The
+word holds eight 4-bit shaping fields. Field *k* (bits ``4k+3`` to ``4k``)
+belongs to symbol lane ``8g+k``.
+
+Coset labels
+~~~~~~~~~~~~
+
+The 14 coset bits of a group are expanded into 24 label bits ``l[23:0]``.
+Label bit *n* is the parity (XOR) of ``c & M[n]``, with the masks below.
+Bits 0 to 13 are systematic. Symbol lane ``8g+k`` receives the 3-bit label
+``L_k = l[3k+2:3k]``.
+
+====  ========  ====  ========  ====  ========
+ n    M[n]       n    M[n]       n    M[n]
+====  ========  ====  ========  ====  ========
+ 0    0x0001     8    0x0100     16   0x0B9D
+ 1    0x0002     9    0x0200     17   0x3471
+ 2    0x0004     10   0x0400     18   0x19C6
+ 3    0x0008     11   0x0800     19   0x26B8
+ 4    0x0010     12   0x1000     20   0x0E5B
+ 5    0x0020     13   0x2000     21   0x31AD
+ 6    0x0040     14   0x1F03     22   0x1A77
+ 7    0x0080     15   0x2C6A     23   0x2F1C
+====  ========  ====  ========  ====  ========
+
+Level index
+~~~~~~~~~~~
+
+With shaping field ``f`` of symbol lane *i* and its label ``L``, the level
+index is ``x0 = (f[2:0] + L) mod 8``, and ``x = 7 - x0`` when ``f[3]`` is 1,
+otherwise ``x = x0``.
+
+Precoder
+~~~~~~~~
+
+The precoder runs ``p[i] = (p[i-1] + x[i]) mod 8`` over symbol lanes 0 to
+``LANES-1`` in that order. ``p[-1]`` is the precoder state *s*, which equals
+``p[LANES-1]`` of the previous live beat. The state is 0 for the first live
+beat after reset and after every enable of the lane (see `Live beats`_).
+
+Amplitude table
+~~~~~~~~~~~~~~~
+
+The active amplitude table holds eight 8-bit codes, one per level. Symbol lane
+*i* of a live beat leaves as ``dac_code[8i+7:8i] = table[p[i]]``. Every beat
+is mapped with one whole table: a commit never takes effect inside a beat.
+
+Live beats
+~~~~~~~~~~
+
+At every edge at which ``host_ready`` is 1, the lane launches a live beat.
+The beat is the host beat if ``host_valid`` is also 1 (a transfer) and an idle
+beat otherwise. An idle beat is an all-zero group in every position, so it
+reads codebook word 0 and has coset bits 0. Idle beats pass through the
+precoder like host beats, so the state changes in every cycle in which the
+lane is live.
+
+At an edge at which ``host_ready`` is 0, the lane launches a dead beat. A dead
+beat leaves the precoder state at 0 and gives ``dac_code`` = 0 and
+``dac_valid`` = 0.
+
+Latency
+~~~~~~~
+
+A beat launched at edge *n* is on ``dac_code`` during cycle *n+7*, and the
+DAC driver captures it at edge *n+8*: the latency is 8 cycles. ``dac_valid``
+is 1 during that cycle exactly when the beat was a transfer.
+The latency is the same at the partition ports and at the top-level pins,
+because the top has only buffers on these paths.
+
+Partition ``map_lane``
+----------------------
+
+Ports
+~~~~~
+
+Every input is registered at the partition boundary and every output comes
+from a register, except ``clk`` and the scan inputs. ``rst_n`` is a
+synchronous, active-low reset that the top has already synchronized.
+
+==================  =====  ====================  ======  =================================
+port                dir    width                 edge    meaning
+==================  =====  ====================  ======  =================================
+clk                 in     1                     south   core clock
+rst_n               in     1                     south   synchronous reset, active low
+host_valid          in     1                     west    host beat valid
+host_ready          out    1                     west    lane live, beat accepted
+host_data           in     22*GROUPS             west    host beat
+dac_valid           out    1                     east    DAC beat carries host data
+dac_code            out    8*LANES               east    DAC codes, lane 0 at the north
+cfg_enable          in     1                     south   lane enable
+cfg_cb_we           in     1                     south   codebook write strobe
+cfg_cb_re           in     1                     south   codebook read strobe
+cfg_cb_addr         in     8                     south   codebook word
+cfg_cb_sel          in     3                     south   codebook SRAM (group)
+cfg_cb_wdata        in     32                    south   codebook write data
+cfg_cb_rdata        out    32                    south   codebook read data
+cfg_cb_rvalid       out    1                     south   read data valid, one cycle
+cfg_amp_we          in     1                     south   shadow table write strobe
+cfg_amp_level       in     3                     south   shadow table level
+cfg_amp_code        in     8                     south   shadow table code
+cfg_amp_commit      in     1                     south   copy shadow table to active
+tap_sel             in     6                     south   tap symbol lane
+tap_level           out    3                     south   tapped level ``p[i]``
+tap_prev_level      out    3                     south   tapped preceding level ``p[i-1]``
+tap_code            out    8                     south   tapped DAC code
+scan_mode           in     1                     south   test mode
+scan_en             in     1                     south   scan shift enable
+scan_in             in     8                     south   chain inputs, one per stripe
+scan_out            out    8                     south   chain outputs
+==================  =====  ====================  ======  =================================
+
+The scan outputs are 0 in the RTL. The chains are stitched during layout.
+
+Enable and drain
+~~~~~~~~~~~~~~~~
+
+``host_ready`` follows ``cfg_enable`` with a delay of 2 cycles in both
+directions (``cfg_enable`` sampled 1 at edge *n* gives ``host_ready`` = 1 in
+cycle *n+1*). After ``host_ready`` falls, the beats already launched leave
+with their normal latency. From cycle *n+7* on, where *n* is the first edge
+at which ``host_ready`` is 0, ``dac_code`` is 0 and ``dac_valid`` is 0. The
+stripe clock gates then close. The partition counts as drained 12 cycles after
+``cfg_enable`` is sampled 0. The top keeps its own count (see `Lanes`_).
+
+Codebook port
+~~~~~~~~~~~~~
+
+The top uses the codebook port only while the lane is drained. A write
+(``cfg_cb_we``) writes ``cfg_cb_wdata`` to word ``cfg_cb_addr`` of SRAM
+``cfg_cb_sel``. A read (``cfg_cb_re``) returns the word on ``cfg_cb_rdata``
+with ``cfg_cb_rvalid`` = 1 during cycle *n+4*, where *n* is the edge that
+samples the strobe. ``cfg_cb_rdata`` is held between reads. Strobes are at least 8
+cycles apart. The SRAMs sit behind their own clock gate, which opens for a
+configuration access or while the lane is live, never behind the stripe
+gates.
+
+Amplitude table port
+~~~~~~~~~~~~~~~~~~~~
+
+``cfg_amp_we`` writes ``cfg_amp_code`` into level ``cfg_amp_level`` of the
+shadow table. ``cfg_amp_commit`` copies the shadow table into the active
+table replicas between two beats. The top sends a push as eight writes on
+consecutive cycles followed by the commit on the next cycle, and sends
+nothing else to the port during a push.
+
+Monitor tap
+~~~~~~~~~~~
+
+The top holds ``tap_sel`` stable for at least 4 cycles before it reads the
+tap. The tap outputs during cycle *n* describe symbol lane ``tap_sel`` of the
+beat that was on ``dac_code`` during cycle *n-1*: its level ``p[i]``, its
+preceding level ``p[i-1]`` (``p[-1]`` for lane 0 is the state used for that
+beat) and its DAC code. For a dead beat all three are 0.
+
+Top level ``gondel_map``
+------------------------
+
+Ports
+~~~~~
+
+Lane *l* uses slice *l* of each lane vector (``host_data[176l+175:176l]``,
+``dac_code[512l+511:512l]`` for ``LANES`` = 64).
+
+======================  =====  ==========  ======  ========  ======================================
+port                    dir    width       edge    clock     meaning
+======================  =====  ==========  ======  ========  ======================================
+clk                     in     1           south             core clock, 1.0 GHz
+axi_clk                 in     1           south             AXI clock, ``clk``/2, edges aligned
+mon_clk                 in     1           south             monitor ADC clock, 200 MHz
+rst_n                   in     1           south   async     core reset
+axi_rst_n               in     1           south   async     AXI reset
+mon_rst_n               in     1           south   async     monitor reset
+host_valid              in     4           west    clk       per lane
+host_data               in     4*22*G      west    clk       per lane
+host_ready              out    4           west    clk       per lane
+dac_code                out    4*8*LANES   east    clk       per lane, lane 0 at the north
+dac_valid               out    4           east    clk       per lane
+s_axi_awvalid           in     1           south   axi_clk
+s_axi_awready           out    1           south   axi_clk
+s_axi_awaddr            in     16          south   axi_clk
+s_axi_awprot            in     3           south   axi_clk   ignored
+s_axi_wvalid            in     1           south   axi_clk
+s_axi_wready            out    1           south   axi_clk
+s_axi_wdata             in     32          south   axi_clk
+s_axi_wstrb             in     4           south   axi_clk
+s_axi_bvalid            out    1           south   axi_clk
+s_axi_bready            in     1           south   axi_clk
+s_axi_bresp             out    2           south   axi_clk   OKAY (0) or SLVERR (2)
+s_axi_arvalid           in     1           south   axi_clk
+s_axi_arready           out    1           south   axi_clk
+s_axi_araddr            in     16          south   axi_clk
+s_axi_arprot            in     3           south   axi_clk   ignored
+s_axi_rvalid            out    1           south   axi_clk
+s_axi_rready            in     1           south   axi_clk
+s_axi_rdata             out    32          south   axi_clk
+s_axi_rresp             out    2           south   axi_clk   OKAY (0) or SLVERR (2)
+mon_strobe              out    1           south   clk       sample request, one cycle
+mon_strobe_tag          out    8           south   clk       request tag
+mon_strobe_lane         out    2           south   clk       optical lane
+mon_strobe_symbol       out    6           south   clk       symbol lane
+mon_sample_valid        in     1           south   mon_clk   sample valid
+mon_sample              in     10          south   mon_clk   ADC sample, unsigned
+mon_sample_tag          in     8           south   mon_clk   tag of the sample
+scan_mode               in     1           south             test mode
+scan_en                 in     1           south             scan shift enable
+scan_in                 in     40          south             chain inputs
+scan_out                out    40          south             chain outputs
+======================  =====  ==========  ======  ========  ======================================
+
+``scan_in[8l+c]`` and ``scan_out[8l+c]`` belong to chain *c* of lane *l*.
+Bits 32 to 39 are the top's own chains. ``scan_mode`` and ``scan_en`` are 0
+in functional operation.
+
+``axi_clk`` is ``clk`` divided by two in the chip's clock unit. Every rising
+edge of ``axi_clk`` coincides with a rising edge of ``clk``. ``mon_clk`` is
+asynchronous to both.
+
+Lanes
+~~~~~
+
+Writing bit *l* of ``LANE_ENABLE`` to 1 enables lane *l*. ``host_ready[l]``
+rises no later than 16 cycles after the write's response leaves the port,
+and never before the tables have been pushed after a core reset (see
+`Resets`_). Writing the bit to 0 disables the lane. ``host_ready[l]`` falls
+no later than 16 cycles after the response, the accepted beats leave with the
+fixed latency, and ``dac_code`` and ``dac_valid`` of that lane are then 0
+until the lane is enabled again. The lane is drained, shown in
+``LANE_STATUS[4+l]``, no later than 40 cycles after the response, and never
+while a beat it accepted is still in the partition. A codebook access to lane *l* is performed only while the
+lane is disabled and drained.
+
+Register map
+~~~~~~~~~~~~
+
+All registers are 32 bits wide and sit in the core domain. Bits not listed
+read as 0, and writes to them are ignored. Counters saturate at 0xFFFF and are
+cleared only by a core reset.
+
+=============================  ======  ==================================================  =============
+address                        access  content                                             reset
+=============================  ======  ==================================================  =============
+0x0000 ``ID``                  RO      0x474D01 in [31:8], ``LANES`` in [7:0]              0x474D0140
+0x0004 ``LANE_ENABLE``         RW      [3:0] lane enables                                  0
+0x0008 ``LANE_STATUS``         RO      [3:0] ``host_ready``, [7:4] drained,                0x000000F0
+                                       [8] table push pending or running
+0x0010 ``ADAPT_CTRL``          RW      [0] adaptation enable                               0
+0x0014 ``ADAPT_INTERVAL``      RW      [15:0] strobe interval, values below 8 act as 8     64
+0x0018 ``ADAPT_TIMEOUT``       RW      [15:0] tag time-out, values below 16 act as 16      1024
+0x001C ``ADAPT_STEP``          RW      [3:0] offset step, 0 acts as 1                      1
+0x0020 ``ADAPT_SAMPLES``       RW      [15:0] samples per update, 0 acts as 1              256
+0x0024 ``ADAPT_STATUS``        RO      [3:0] outstanding tags, [4] clear pass running,     0
+                                       [5] update running, [15:8] next tag
+0x0028 ``SAMPLE_COUNT``        RO      [15:0] samples accumulated                          0
+0x002C ``STALE_COUNT``         RO      [15:0] samples dropped, tag not outstanding         0
+0x0030 ``FULL_COUNT``          RO      [15:0] samples dropped, FIFO full                   0
+0x0034 ``TIMEOUT_COUNT``       RO      [15:0] tags retired by time-out                     0
+0x0038 ``UPDATE_COUNT``        RO      [15:0] updates completed                            0
+0x0100 + 8l ``BASE_LO(l)``     RW      byte *v*: base code of level *v* (0 to 3), lane l   see below
+0x0104 + 8l ``BASE_HI(l)``     RW      byte *v*: base code of level *v+4*, lane l          see below
+0x0200 + 8l ``OFFSET_LO(l)``   RO      byte *v*: signed offset of level *v*, lane l        0
+0x0204 + 8l ``OFFSET_HI(l)``   RO      byte *v*: signed offset of level *v+4*, lane l      0
+0x0300 + 4v ``REF(v)``         RO/RW   [9:0] reference sample of level *v*                 64 + 128v
+0x4000 + 8e ``ERR_SUM(e)``     RO      error SRAM entry *e*, bits 31 to 0                  cleared
+0x4004 + 8e ``ERR_COUNT(e)``   RO      error SRAM entry *e*, bits 63 to 32                 cleared
+0x8000 + 0x2000l + 0x400s + 4a RW      codebook word *a* of SRAM *s* in lane *l*           undefined
+=============================  ======  ==================================================  =============
+
+``REF(v)`` is read-write. The base codes reset to 0x00, 0x24, 0x49, 0x6D,
+0x92, 0xB6, 0xDB and 0xFF for levels 0 to 7 in every lane. Error SRAM
+entry *e* is ``{lane[1:0], level[2:0], preceding level[2:0]}``.
+
+AXI responses
+~~~~~~~~~~~~~
+
+The slave serves one transaction at a time. It accepts a write when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, raising ``s_axi_awready`` and
+``s_axi_wready`` together for one cycle. A read is accepted with
+``s_axi_arready``. When a write and a read are both waiting, the write is
+served first. The response is held until ``s_axi_bready`` or ``s_axi_rready``
+takes it. The response takes a bounded time, up to 600 cycles when an update
+scan holds it off.
+
+A transaction ends with SLVERR, with no effect and read data 0, in these
+cases:
+
+* the address is not in the map, or is not a multiple of 4;
+* a write to a read-only register or to the error SRAM;
+* a write with ``s_axi_wstrb`` other than 0xF, except to ``BASE_LO`` and
+  ``BASE_HI``, where each strobe bit writes one level;
+* a codebook access to a lane that is enabled or not yet drained;
+* any access while the core domain is in reset.
+
+Everything else ends with OKAY.
+
+Amplitude tables
+~~~~~~~~~~~~~~~~
+
+The table of lane *l* is ``clamp(base + offset, 0, 255)`` per level, where
+the offsets are held by the adaptation unit and are 0 while adaptation is
+off. A push loads all eight levels of one lane into its shadow table and
+commits them, as one sequence that nothing interrupts. Pushes are started by:
+
+* an OKAY write to ``BASE_LO(l)`` or ``BASE_HI(l)`` (lane *l*);
+* the end of an update scan (all four lanes);
+* a write that clears ``ADAPT_CTRL[0]`` (all four lanes, after the offsets
+  are cleared);
+* the end of a core reset (all four lanes).
+
+A push for a lane that is already pending is not repeated. Lanes are pushed in
+ascending order, one at a time. A base write is performed between pushes,
+never during one, and each push reads base and offset values at its start.
+Every committed table therefore equals ``clamp(base + offset)`` for one set of
+values. A write's new table is in use on ``dac_code`` no later than 64 cycles
+after its OKAY response leaves the port. ``LANE_STATUS[8]`` is 1 while any
+push is pending or running.
+
+Adaptation
+~~~~~~~~~~
+
+Setting ``ADAPT_CTRL[0]`` starts a clear pass, which writes zero to all 256
+entries of the error SRAM, and strobing starts after it. A clear pass also
+runs after every core reset.
+
+**Strobes.** While adaptation is enabled, no clear pass or update is running,
+fewer than 8 tags are outstanding and at least one lane is live, a strobe is
+issued once ``ADAPT_INTERVAL`` cycles have passed since the previous strobe
+(or since strobing became possible). The optical lane is chosen round-robin
+among live lanes, starting after the lane of the previous strobe (lane 0
+first after reset). The symbol lane is ``r[5:0]`` of a 16-bit LFSR ``r``,
+reduced by ``LANES`` if it is ``LANES`` or more. The LFSR is seeded with
+0xACE1 by a core reset and advances once per strobe, before its value is
+used, as ``r = {r[14:0], r[15] ^ r[13] ^ r[12] ^ r[10]}``. The tag is an
+8-bit counter, 0 after a core reset, incremented after each strobe.
+
+``mon_strobe`` is 1 for one cycle per strobe, and ``mon_strobe_tag``,
+``mon_strobe_lane`` and ``mon_strobe_symbol`` carry the strobe's values from
+that cycle until the next strobe. A strobe during cycle *t* names symbol lane
+``mon_strobe_symbol`` of the beat that was on ``dac_code`` of lane
+``mon_strobe_lane`` during cycle *t-4*. The unit stores the context of that
+symbol (optical lane, symbol lane, level, preceding level and DAC code) in the
+context SRAM at the tag.
+
+**Samples.** The monitor returns a sample as one transfer on
+``mon_sample_valid`` with ``mon_sample`` and ``mon_sample_tag``, at a
+``mon_clk`` edge. The sample FIFO holds 8 samples. A sample that finds it
+full is dropped and counted in ``FULL_COUNT``. A sample whose tag is not
+outstanding is dropped and counted in ``STALE_COUNT``. Otherwise the tag is
+retired, the context is read, and the error ``sample - REF(level)`` (signed)
+is added to the sum, and 1 to the count, of error entry ``{lane, level,
+preceding level}``. ``SAMPLE_COUNT`` counts these samples. A tag still
+outstanding ``ADAPT_TIMEOUT`` cycles after its strobe is retired and counted
+in ``TIMEOUT_COUNT``.
+
+**Update.** After ``ADAPT_SAMPLES`` accumulated samples, strobing stops and
+the unit waits until no tag is outstanding. It then reads and clears the 256
+error entries in ascending order. For each lane and level, *S* is the sum of
+the eight entries of that level. The offset moves by ``ADAPT_STEP`` down when
+*S* > 0 and up when *S* < 0, and saturates at -128 and 127. It stays when
+*S* = 0. All four lanes are then pushed, ``UPDATE_COUNT`` increments and
+strobing resumes.
+
+**Disable.** Clearing ``ADAPT_CTRL[0]`` stops new strobes. A running update
+finishes. The offsets are then cleared and all four lanes are pushed. Samples
+for tags still outstanding are accumulated as usual.
+
+**Access order.** Both SRAMs are single-port. On the context SRAM a sample's
+read goes ahead of a strobe's write, which is delayed by one cycle. On the
+error SRAM a sample's read-modify-write goes ahead of an AXI read, and an
+update scan or a clear pass holds off samples and AXI reads until it ends.
+Two read-modify-writes of one entry never overlap, so no sample is lost. An
+AXI read of an entry returns its value either before or after a sample in
+flight to that entry: that order is free.
+
+Codebook access
+~~~~~~~~~~~~~~~
+
+A codebook write stores the full 32-bit word. A read returns the word last
+written. While the lane is enabled, or disabled but not yet drained, both
+end with SLVERR and leave the SRAM unchanged. The register port performs one
+transaction at a time, so a codebook access and a ``LANE_ENABLE`` write never
+overlap. A ``LANE_ENABLE`` write that enables a lane after a codebook write
+sees the new word from its first live beat on.
+
+Resets
+~~~~~~
+
+Each reset pin is asynchronous at the pin. Its assertion and its release both
+pass a three-stage synchronizer in the reset's own clock domain, so that no
+register, SRAM enable or clock-gate enable sees an asynchronous edge. In the
+core domain the partitions see the synchronized core reset 2 cycles later
+through their boundary registers. Every clock must run during a reset.
+
+=============  ============================================  ======================================
+reset          what it resets                                what the ports do
+=============  ============================================  ======================================
+``rst_n``      partitions, register file, adaptation unit,   ``host_ready`` = 0, ``dac_valid`` = 0
+               push sequencer, read side of the sample       and ``dac_code`` = 0 from at most 6
+               FIFO, and through a synchronizer the write    cycles after the fall until after
+               side of the sample FIFO                       the reset push; AXI accesses end with
+                                                             SLVERR; samples are ignored
+``axi_rst_n``  AXI protocol logic, and through the bridge    ready outputs 0, ``bvalid`` and
+               the cancellation of any request waiting in    ``rvalid`` 0, until the bridge is
+               the core domain                               idle; traffic and registers go on
+``mon_rst_n``  sample FIFO on both sides                     samples are ignored while either side
+                                                             is in reset; outstanding tags retire
+                                                             by sample or time-out
+=============  ============================================  ======================================
+
+Minimum lengths, long enough for the synchronizers, the partition boundary
+registers and the transfer of each reset to the other side of the sample FIFO:
+
+=============  =====================
+reset          minimum low time
+=============  =====================
+``rst_n``      32 ``clk`` cycles
+``axi_rst_n``  8 ``axi_clk`` cycles
+``mon_rst_n``  8 ``mon_clk`` cycles
+=============  =====================
+
+After ``rst_n`` is released the register file holds its reset values, the
+precoder state is 0 and the tables are pushed from the base codes. A core
+reset with every lane disabled still resets every partition register that
+controls an output, because the stripe clock gates are held open during
+reset.
+
+An AXI reset alone cancels a request that waits in the core domain and
+discards the response of one already performed. A write that was performed
+before the reset keeps its effect. The ready outputs stay 0 until the bridge
+reports idle, so the first transaction after the reset gets its own response.
+
+A monitor reset empties the FIFO on both sides. Samples that arrive while
+either side is in reset are ignored and not counted, because the counting
+logic is either in reset or cannot see them.
+
+Scan and test
+~~~~~~~~~~~~~
+
+In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every clock runs at
+100 MHz and every flip-flop is on a chain of at most 500 flip-flops within one
+clock domain. In test mode the reset synchronizers pass the reset pins
+directly, and the clock gates are open.

@@ -1,0 +1,58 @@
+include = "signoff/map_lane.limits.toml"
+design = "designs/map_lane.json"
+
+[files]
+synth = "build/map_lane/synth/synth.v"
+def = "build/map_lane/final/final.def"
+gds = "build/map_lane/final/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/map_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/map_lane.shift.sdc"]
+
+# port budgets, derived from the top's in the design plan (port budgets)
+[[timing.port]]
+name = "host_*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "tap_*"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, and scan_out is 0 in the RTL"
