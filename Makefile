@@ -1,0 +1,43 @@
+BUILD = build
+TECH_DIR = $(BUILD)/tech
+LEVELS = map_lane gondel_map
+LEVEL ?= map_lane
+NETLIST ?= $(BUILD)/$(LEVEL)/synth/synth.v
+
+# rtl sources, from the design descriptions
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_gondel_map := $(call json_files,design.json)
+RTL_map_lane := $(if $(wildcard designs/map_lane.json),$(call json_files,designs/map_lane.json),\
+    $(shell python3 -c 'import json; f = json.load(open("design.json"))["files"]; print(" ".join(f[:f.index("rtl/map_lane.sv") + 1]))'))
+
+SDC_SHARED = constraints/asap7.sdc
+SDC_map_lane = constraints/map_lane.func.sdc constraints/map_lane.shift.sdc constraints/map_lane.sdc $(SDC_SHARED)
+SDC_gondel_map = constraints/gondel_map.func.sdc constraints/gondel_map.shift.sdc constraints/gondel_map.sdc $(SDC_SHARED)
+
+# A stamp file changes only when its text does, so a stage also reruns when its list of
+# inputs or its settings change.
+stamp = $(shell mkdir -p $(dir $(1)) && test "$$(cat $(1) 2>/dev/null)" = "$(2)" || echo "$(2)" > $(1))$(1)
+
+.PHONY: all tech synth eq bench early
+all: tech $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v) $(BUILD)/map_lane/eq/pass
+
+# technology set-up
+tech: $(TECH_DIR)/tech.tcl
+$(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: flow/tech_setup.tcl
+	@mkdir -p $(TECH_DIR)
+	tclsh flow/tech_setup.tcl $(TECH_DIR)
+
+include $(TECH_DIR)/tech.mk
+include tools/tools.mk
+
+synth: $(BUILD)/$(LEVEL)/synth/synth.v
+
+eq: $(BUILD)/$(LEVEL)/eq/pass
+
+bench:
+	signoff run signoff/gondel_map.toml --only lock,design,bench --out $(BUILD)/signoff_bench
+
+early: $(NETLIST)
+	signoff run signoff/$(LEVEL).toml --early $(NETLIST) --out $(BUILD)/$(LEVEL)/early_synth
+
+-include flow/layout.mk
