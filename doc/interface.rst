@@ -315,8 +315,8 @@ AXI responses
 The slave serves one transaction at a time. It accepts a write when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, raising ``s_axi_awready`` and
 ``s_axi_wready`` together for one cycle. A read is accepted with
-``s_axi_arready``. When a write and a read are both waiting, the write is
-served first. The response is held until ``s_axi_bready`` or ``s_axi_rready``
+``s_axi_arready``. A write is waiting only while both its valid signals are
+1. When a write and a read are both waiting, the write is served first. The response is held until ``s_axi_bready`` or ``s_axi_rready``
 takes it. The response takes a bounded time, up to 600 cycles when an update
 scan holds it off.
 
@@ -340,26 +340,29 @@ the offsets are held by the adaptation unit and are 0 while adaptation is
 off. A push loads all eight levels of one lane into its shadow table and
 commits them, as one sequence that nothing interrupts. Pushes are started by:
 
-* an OKAY write to ``BASE_LO(l)`` or ``BASE_HI(l)`` (lane *l*);
+* an OKAY write to ``BASE_LO(l)`` or ``BASE_HI(l)`` (lane *l*), also one
+  with ``s_axi_wstrb`` = 0, which changes no code;
 * the end of an update scan (all four lanes);
 * a write that clears ``ADAPT_CTRL[0]`` (all four lanes, after the offsets
   are cleared);
 * the end of a core reset (all four lanes).
 
-A push for a lane that is already pending is not repeated. Lanes are pushed in
-ascending order, one at a time. A base write is performed between pushes,
+A push for a lane that is already pending is not repeated. Pending lanes are
+pushed one at a time in round-robin order, starting after the lane pushed
+last, so that repeated writes to one lane cannot hold back the others. A base write is performed between pushes,
 never during one, and each push reads base and offset values at its start.
 Every committed table therefore equals ``clamp(base + offset)`` for one set of
 values. A write's new table is in use on ``dac_code`` no later than 64 cycles
 after its OKAY response leaves the port. ``LANE_STATUS[8]`` is 1 while any
-push is pending or running.
+push is pending or running, which includes the push after a core reset.
 
 Adaptation
 ~~~~~~~~~~
 
-Setting ``ADAPT_CTRL[0]`` starts a clear pass, which writes zero to all 256
-entries of the error SRAM, and strobing starts after it. A clear pass also
-runs after every core reset.
+Changing ``ADAPT_CTRL[0]`` from 0 to 1 starts a clear pass, which writes zero
+to all 256 entries of the error SRAM, and strobing starts after it. A clear
+pass also runs after every core reset, and ``ADAPT_STATUS[4]`` is 1 while it
+runs.
 
 **Strobes.** While adaptation is enabled, no clear pass or update is running,
 fewer than 8 tags are outstanding and at least one lane is live, a strobe is
@@ -370,7 +373,11 @@ first after reset). The symbol lane is ``r[5:0]`` of a 16-bit LFSR ``r``,
 reduced by ``LANES`` if it is ``LANES`` or more. The LFSR is seeded with
 0xACE1 by a core reset and advances once per strobe, before its value is
 used, as ``r = {r[14:0], r[15] ^ r[13] ^ r[12] ^ r[10]}``. The tag is an
-8-bit counter, 0 after a core reset, incremented after each strobe.
+8-bit counter, 0 after a core reset, incremented after each strobe. A lane is
+live for strobing while its ``host_ready`` is 1. The unit decides a strobe
+8 cycles before it is issued. If adaptation is turned off or an update starts
+in between, that strobe is cancelled, and the LFSR, tag and round robin
+advance only for strobes that are issued.
 
 ``mon_strobe`` is 1 for one cycle per strobe, and ``mon_strobe_tag``,
 ``mon_strobe_lane`` and ``mon_strobe_symbol`` carry the strobe's values from
@@ -389,10 +396,13 @@ retired, the context is read, and the error ``sample - REF(level)`` (signed)
 is added to the sum, and 1 to the count, of error entry ``{lane, level,
 preceding level}``. ``SAMPLE_COUNT`` counts these samples. A tag still
 outstanding ``ADAPT_TIMEOUT`` cycles after its strobe is retired and counted
-in ``TIMEOUT_COUNT``.
+in ``TIMEOUT_COUNT``. The time-out in force at the strobe applies. When a
+sample and the time-out of one tag fall in the same cycle, the sample is
+taken.
 
 **Update.** After ``ADAPT_SAMPLES`` accumulated samples, strobing stops and
-the unit waits until no tag is outstanding. It then reads and clears the 256
+the unit waits until no tag is outstanding. ``ADAPT_STATUS[5]`` is 1 from
+then until the scan ends. It then reads and clears the 256
 error entries in ascending order. For each lane and level, *S* is the sum of
 the eight entries of that level. The offset moves by ``ADAPT_STEP`` down when
 *S* > 0 and up when *S* < 0, and saturates at -128 and 127. It stays when
@@ -428,7 +438,9 @@ Each reset pin is asynchronous at the pin. Its assertion and its release both
 pass a three-stage synchronizer in the reset's own clock domain, so that no
 register, SRAM enable or clock-gate enable sees an asynchronous edge. In the
 core domain the partitions see the synchronized core reset 2 cycles later
-through their boundary registers. Every clock must run during a reset.
+through their boundary registers. Every clock must run during a reset. Host
+beats transferred between the fall of ``rst_n`` and the fall of
+``host_ready`` are discarded with every other beat in the pipeline.
 
 =============  ============================================  ======================================
 reset          what it resets                                what the ports do

@@ -30,3 +30,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement, and the top's scan_out bits are 0 in the RTL"
+
+# the locked budgets name the functional mode; shift mode keeps the same SDC values
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "dac_*"
+modes = ["shift"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "mon_strobe*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "mon_sample*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+
+# scan ports, from the chip's test controller
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.20]
+output_ns = [0.0, 0.20]

@@ -20,31 +20,31 @@ sdc = ["constraints/map_lane.shift.sdc"]
 # port budgets, derived from the top's in the design plan (port budgets)
 [[timing.port]]
 name = "host_*"
-modes = ["func"]
 input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = "dac_*"
-modes = ["func"]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
 input_ns = [0.0, 0.60]
 output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "tap_*"
-modes = ["func"]
 input_ns = [0.0, 0.60]
 output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
 
 [[timing.port]]
 name = "*"
