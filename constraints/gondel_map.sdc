@@ -25,6 +25,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks mon_clk]
 # Each reset pin only feeds three-stage synchronizers, in shift mode also the reset nets
 # behind the bypass. The bound keeps pin to first stage within one core clock period.
 set reset_pins [get_ports {rst_n axi_rst_n mon_rst_n}]
+# The input delay only gives each pin a launch clock, so that the timer counts the
+# synchronizer inputs as constrained. The bound below replaces its setup check.
+set_input_delay 0 -clock clk $reset_pins
 set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 # The resets are asynchronous at the pins, so a hold check has no launch edge to refer to.
 set_false_path -hold -from $reset_pins

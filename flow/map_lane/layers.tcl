@@ -1,0 +1,1 @@
+set_routing_layers -signal M2-M6 -clock M2-M6

@@ -1,0 +1,284 @@
+set level $::env(LEVEL)
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set tech_tcl [expr {[info exists ::env(TECH_TCL)] ? $::env(TECH_TCL) : "$build/tech/tech.tcl"}]
+set reports $build/$level/reports
+file mkdir $reports
+
+source $tech_tcl
+set_thread_count 4
+
+proc stage_fail {message} {
+    puts "ERROR: $message"
+    exit 1
+}
+
+# libraries at the slow corner
+read_lef $tech_tech_lef
+foreach lef [concat $tech_cell_lefs $tech_macro_lefs] { read_lef $lef }
+foreach liberty $tech_lib_files(SS) { read_liberty $liberty }
+
+# placed abstracts of the partitions below this level
+set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : ""}]
+foreach partition $partitions {
+    read_lef $build/$partition/abstract/$partition.lef
+    read_liberty $build/$partition/abstract/$partition.lib
+}
+
+# The routing layers are not kept in the database and come from the level's own file.
+proc stage_open {stage} {
+    global build level
+    read_db $build/$level/$stage/$level.odb
+    source flow/$level/layers.tcl
+}
+
+proc stage_save {stage} {
+    global build level
+    set folder $build/$level/$stage
+    file mkdir $folder
+    write_db $folder/$level.odb
+    write_def $folder/$level.def
+    write_verilog $folder/$level.v
+}
+
+# constraints
+# A name in the SDC that matches nothing is only a warning to the timer, so the warnings of
+# read_sdc are caught and any such one fails the stage.
+proc stage_constraints {{mode func}} {
+    global level tech_dont_use
+    tech_set_rc
+    set_dont_use $tech_dont_use
+    tee -variable messages [list read_sdc constraints/$level.$mode.sdc]
+    set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing|no such).*$} $messages]
+    if {[llength $unmatched]} {
+        stage_fail "constraints/$level.$mode.sdc names objects that do not exist:\n[join $unmatched \n]"
+    }
+    check_endpoints $mode
+}
+
+proc check_endpoints {{mode func}} {
+    tee -variable messages {check_setup -unconstrained_endpoints -verbose}
+    if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $messages -> count]} {
+        stage_fail "$count unconstrained endpoints in mode $mode"
+    }
+}
+
+proc um {dbu} { ord::dbu_to_microns $dbu }
+proc um2 {master} { expr {[$master getWidth] * [$master getHeight] / 1.0e6} }
+proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+
+proc core_box {} {
+    set core [[ord::get_db_block] getCoreArea]
+    lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }
+}
+
+# macros
+# Legal: a FinFET orientation, on the manufacturing grid with its pins on their tracks, inside
+# the core and clear of every other macro.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] ? $inst : ""}
+    }] ""]
+    set faults {}
+    foreach macro $macros {
+        set name [$macro getName]
+        set box [$macro getBBox]
+        if {![$macro isPlaced]} { lappend faults "$name is not placed"; continue }
+        if {[$macro getOrient] ni {R0 MX MY R180}} { lappend faults "$name has orientation [$macro getOrient]" }
+        foreach value [list [$box xMin] [$box yMin]] {
+            if {$value % $grid} { lappend faults "$name is off the manufacturing grid" }
+        }
+        foreach term [$macro getITerms] {
+            if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+            set layer [[lindex [[lindex [[$term getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+            set tracks [$block findTrackGrid $layer]
+            if {$tracks eq "NULL"} continue
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set centre [[$term getBBox] yCenter]
+                set lines [$tracks getGridY]
+            } else {
+                set centre [[$term getBBox] xCenter]
+                set lines [$tracks getGridX]
+            }
+            if {[lsearch -sorted -integer $lines $centre] < 0} {
+                lappend faults "$name has pin [[$term getMTerm] getName] off the [$layer getName] tracks"
+            }
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        foreach other [lrange $macros [lsearch $macros $macro]+1 end] {
+            set second [$other getBBox]
+            if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] &&
+                [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} { stage_fail "illegal macros:\n[join [lsort -unique $faults] \n]" }
+    puts "macros: [llength $macros] legal"
+}
+
+proc pin_side {port} {
+    set box [$port getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMin] == [$die yMin]} { return south }
+    return north
+}
+
+# taps
+# Each row piece must have a tap within 30 um of every site, for the wells that it shares
+# with the rows above and below. Taps of a neighbour row count only inside the same piece.
+proc check_taps {reach} {
+    set block [ord::get_db_block]
+    set tap_x {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+        set box [$inst getBBox]
+        dict lappend tap_x [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set reach [ord::microns_to_dbu $reach]
+    set faults 0
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        foreach side [list [expr {$y - $height}] [expr {$y + $height}]] {
+            set near {}
+            foreach row_y [list $y $side] {
+                if {![dict exists $tap_x $row_y]} continue
+                foreach x [dict get $tap_x $row_y] {
+                    if {$x >= [$box xMin] && $x <= [$box xMax]} { lappend near $x }
+                }
+            }
+            set near [lsort -integer $near]
+            set gaps [list [expr {2 * ([lindex $near 0] - [$box xMin])}] \
+                           [expr {2 * ([$box xMax] - [lindex $near end])}]]
+            foreach left [lrange $near 0 end-1] right [lrange $near 1 end] {
+                lappend gaps [expr {$right - $left}]
+            }
+            if {![llength $near] || [tcl::mathfunc::max {*}$gaps] > 2 * $reach} {
+                incr faults
+                puts "row [$row getName] at [um $y] um: a site lies over [um $reach] um from a tap"
+            }
+        }
+    }
+    if {$faults} { stage_fail "$faults row sides out of reach of a tap" }
+    puts "taps: every site within [um $reach] um"
+}
+
+# supplies
+# Until the cells are legal, only the grid itself is checked for breaks.
+proc check_supplies {{legal 0}} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne [[$term getMTerm] getSigType]} {
+                lappend faults "[$inst getName]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        stage_fail "[llength $faults] supply pins unconnected, such as [lrange $faults 0 9]"
+    }
+    set options [expr {$legal ? "" : "-floorplanning"}]
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net {*}$options} message]} {
+            stage_fail "supply net $net is broken: $message"
+        }
+    }
+    puts "supplies: every supply pin connected, grid whole"
+}
+
+# figures of a stage
+proc report_stage {stage} {
+    global reports
+    set block [ord::get_db_block]
+    set cell_area 0
+    set macro_area 0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight]}]
+        if {[$master isBlock]} {
+            incr macro_area $area
+        } elseif {![$master isFiller]} {
+            incr cell_area $area
+            incr cells
+        }
+    }
+    lassign [core_box] x0 y0 x1 y1
+    set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set micron2 1.0e6
+    set out [open $reports/$stage.txt w]
+    puts $out [format "core_um %.3f x %.3f" [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    puts $out [format "cells %d" $cells]
+    puts $out [format "cell_area_um2 %.1f" [expr {$cell_area / $micron2}]]
+    puts $out [format "macro_area_um2 %.1f" [expr {$macro_area / $micron2}]]
+    puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $micron2 / $core_area}]]
+    if {[llength [all_clocks]]} {
+        puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
+        puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+    }
+    close $out
+    puts [read [set in [open $reports/$stage.txt]]][close $in]
+}
+
+proc report_paths {stage} {
+    global reports
+    report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+        > $reports/${stage}_setup.rpt
+    report_tns -digits 1 >> $reports/${stage}_setup.rpt
+    report_wns -digits 1 >> $reports/${stage}_setup.rpt
+}
+
+# scan enable tree
+# scan_en must reach every scan flop's SE, and the scan_en pin of each partition, through
+# buffers and an even number of inverters that drive nothing else, with no net of the tree
+# above 50 loads.
+proc check_scan_enable {} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm scan_en]
+    set frontier [list [list [$port getNet] 0]]
+    set reached 0
+    set buffers 0
+    set faults {}
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier entry]
+        lassign $entry net inversions
+        set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        if {[llength $loads] > 50} { lappend faults "[$net getName] has [llength $loads] loads" }
+        foreach term $loads {
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB|INV)} $master -> kind]} {
+                incr buffers
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend frontier [list [$output getNet] [expr {$inversions + ($kind eq "INV")}]]
+                    }
+                }
+            } elseif {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SE"} {
+                if {$inversions % 2} { lappend faults "[$inst getName]/SE is inverted" }
+                incr reached
+            } elseif {$master in $::partitions && [[$term getMTerm] getName] eq "scan_en"} {
+                if {$inversions % 2} { lappend faults "[$inst getName]/scan_en is inverted" }
+            } else {
+                lappend faults "[$inst getName]/[[$term getMTerm] getName] hangs on the scan enable tree"
+            }
+        }
+    }
+    set flops [llength [lmap inst [$block getInsts] {
+        expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
+    }]]
+    if {$reached != $flops} { lappend faults "scan_en reaches $reached of $flops scan flops" }
+    if {[llength $faults]} { stage_fail "scan enable tree:\n[join [lrange $faults 0 9] \n]" }
+    puts "scan_en: $reached flops through $buffers buffers"
+}
