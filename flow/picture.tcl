@@ -10,4 +10,5 @@ set options {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Names} {
     lappend options -display_option [list $control false]
 }
-save_image {*}$options -width 1200 $::env(PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image {*}$options -width $width $::env(PNG)

@@ -1,0 +1,15 @@
+Runs
+====
+
+One line per run that decided something. Figures name the stage reached. WNS
+and TNS are setup at SS in ps, hold is the worst hold slack in ps, and area is
+standard-cell area in um2 without SRAMs. Each run has its record.
+
+=====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
+run                    level        stage       WNS    TNS    hold   overflow  DRC    area    record
+=====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
+synth-01               map_lane     synthesis   +243   0      n/a    n/a       n/a    1,520   :doc:`synth-01`
+synth-01               gondel_map   synthesis   +17    0      n/a    n/a       n/a    1,234   :doc:`synth-01`
+place-01               map_lane     dplace      +187   0      n/a    n/a       n/a    1,978   :doc:`place-01`
+place-01               gondel_map   dplace      +64    0      n/a    n/a       n/a    2,304   :doc:`place-01`
+=====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
