@@ -41,3 +41,6 @@ early: $(NETLIST)
 	signoff run signoff/$(LEVEL).toml --early $(NETLIST) --out $(BUILD)/$(LEVEL)/early_synth
 
 -include flow/layout.mk
+-include flow/backend.mk
+include flow/checks.mk
+-include tests/checks.mk

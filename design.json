@@ -75,11 +75,12 @@
   "model": "tb/gondel_model_pkg.sv",
   "macros": [
     "fakeram7_256x32",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "map_lane"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/gondel_map.mk",
+    "config": "flow/layout.mk",
     "sdc": [
       "constraints/gondel_map.func.sdc"
     ]
