@@ -13,8 +13,8 @@ id  failing case                                severity  fix                   
 ==  ==========================================  ========  ==========================================  ==========================================
 R1  A core reset with the lane disabled          high      Stripe gates held open in reset. Flags,     ``reset_core`` (every lane disabled);
     reaches no stripe flop because the gates               ``dac_valid``, DAC codes, state copies and  RTL assertion that the state copies are
-    are closed, so ``dac_valid`` and the state             stage control are reset synchronously.      equal; four-state reset run (not built
-    copies keep power-up values.                           SRAM reads are off in reset.                yet)
+    are closed, so ``dac_valid`` and the state             stage control are reset synchronously.      equal; four-state reset run
+    copies keep power-up values.                           SRAM reads are off in reset.                (``make reset-x``, variant ``closed``)
 R2  A lane disabled in traffic closes its        high      ``host_ready`` falls first and the          ``enable``
     gates with beats inside, and codebook                  pipeline drains before the gates close.
     access to gated SRAMs silently fails.                  The SRAMs have their own gate.

@@ -41,6 +41,8 @@ ci:
 	$(call ci_step,early_map_lane,signoff run signoff/map_lane.toml -j $(CI_CORES) --early $(BUILD)/map_lane/stitch/map_lane.def --out $(CI_DIR)/early_map_lane,signoff)
 	$(call ci_step,synth_gondel_map,$(MAKE) --no-print-directory synth LEVEL=gondel_map)
 	$(call ci_step,early_gondel_map,signoff run signoff/gondel_map.toml -j $(CI_CORES) --early $(BUILD)/gondel_map/synth/synth.v --out $(CI_DIR)/early_gondel_map,signoff)
+	$(call ci_step,scan_shift,$(MAKE) --no-print-directory scan-shift scan-shift-selftest LEVEL=map_lane,,10)
+	$(call ci_step,reset_x,$(MAKE) --no-print-directory reset-x reset-x-selftest,,10)
 	$(call ci_step,legal_placement,$(MAKE) --no-print-directory $(BUILD)/map_lane/dplace/map_lane.odb LEVEL=map_lane)
 	$(call ci_step,check_floorplan,$(MAKE) --no-print-directory check-floorplan LEVEL=map_lane,,30)
 	$(call ci_step,check_selftest,$(MAKE) --no-print-directory check-floorplan-selftest LEVEL=map_lane,,10)
