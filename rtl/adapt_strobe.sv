@@ -27,10 +27,12 @@ module adapt_strobe
   localparam logic [6:0] SYMBOL_LANES = 7'(LANES);
 
   logic [15:0] lfsr;
-  logic [15:0] lfsr_next;
+  logic [15:0] lfsr_base;
+  logic [5:0]  lfsr_next;
   logic [5:0]  symbol_next;
   logic [1:0]  lane_next;
   logic [1:0]  last_lane;
+  logic [1:0]  lane_base;
   logic [1:0]  pick_lane;
   logic [5:0]  pick_symbol;
   logic [2:0]  step;
@@ -38,15 +40,18 @@ module adapt_strobe
   logic        possible;
   logic        decide;
 
-  assign lfsr_next = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
-  assign symbol_next = {1'b0, lfsr_next[5:0]} >= SYMBOL_LANES ? lfsr_next[5:0] - SYMBOL_LANES[5:0] : lfsr_next[5:0];
+  // A decision in the cycle of an issue starts from the state after that strobe.
+  assign lfsr_base = issue ? {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]} : lfsr;
+  assign lane_base = issue ? pick_lane : last_lane;
+  assign lfsr_next = {lfsr_base[4:0], lfsr_base[15] ^ lfsr_base[13] ^ lfsr_base[12] ^ lfsr_base[10]};
+  assign symbol_next = {1'b0, lfsr_next} >= SYMBOL_LANES ? lfsr_next - SYMBOL_LANES[5:0] : lfsr_next;
 
   // round robin over live lanes, starting after the last strobed lane
   always_comb begin
-    lane_next = last_lane;
+    lane_next = lane_base;
     for (int k = 4; k >= 1; k--) begin
-      if (live[2'(last_lane + 2'(k))]) begin
-        lane_next = 2'(last_lane + 2'(k));
+      if (live[2'(lane_base + 2'(k))]) begin
+        lane_next = 2'(lane_base + 2'(k));
       end
     end
   end
@@ -100,7 +105,7 @@ module adapt_strobe
         mon_strobe_lane <= pick_lane;
         mon_strobe_symbol <= pick_symbol;
         next_tag <= next_tag + 8'd1;
-        lfsr <= lfsr_next;
+        lfsr <= lfsr_base;
         last_lane <= pick_lane;
         context_tag <= next_tag;
       end
