@@ -178,7 +178,6 @@ module adapt_ctrl
     .clk      (clk),
     .rst_n    (rst_n),
     .issue    (strobe_issue),
-    .issue_slot(next_tag[2:0]),
     .next_tag (next_tag),
     .check_tag(sample_tag),
     .check_hit(check_hit),

@@ -37,6 +37,7 @@ module adapt_strobe
   logic [5:0]  pick_symbol;
   logic [2:0]  step;
   logic [15:0] remaining;
+  logic [15:0] remaining_held;
   logic        possible;
   logic        decide;
 
@@ -55,6 +56,8 @@ module adapt_strobe
       end
     end
   end
+
+  assign remaining_held = remaining == 16'd0 ? 16'd0 : remaining - 16'd1;
 
   // the strobe in flight holds one of the eight tags
   assign possible = allowed && live != 4'd0 && ({1'b0, outstanding} + {4'd0, pending}) < 5'd8;
@@ -78,8 +81,10 @@ module adapt_strobe
       mon_strobe_symbol <= 6'd0;
       context_valid <= 1'b0;
     end else begin
+      // A pause restarts the wait as if strobing had just become possible, but never
+      // shortens the spacing from the previous strobe.
       if (!possible) begin
-        remaining <= interval - 16'd8;
+        remaining <= remaining_held > interval - 16'd8 ? remaining_held : interval - 16'd8;
       end else if (decide) begin
         remaining <= interval - 16'd1;
       end else if (remaining != 16'd0) begin

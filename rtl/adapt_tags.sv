@@ -2,7 +2,6 @@ module adapt_tags (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        issue,
-  input  logic [2:0]  issue_slot,
   input  logic [7:0]  next_tag,
   input  logic [7:0]  check_tag,
   output logic        check_hit,
@@ -13,20 +12,36 @@ module adapt_tags (
 );
 
   logic [7:0]       valid;
+  logic [7:0][7:0]  slot_tag;
   logic [7:0][15:0] deadline;
   logic [15:0]      now;
-  logic [7:0]       distance;
+  logic [7:0]       hit;
   logic [7:0]       expired;
   logic [3:0]       expired_count;
+  logic [2:0]       free_slot;
 
-  // at most eight tags are out, all among the last eight issued, so the low bits name the slot
-  assign distance = next_tag - check_tag;
-  assign check_hit = valid[check_tag[2:0]] && distance != 8'd0 && distance <= 8'd8;
+  // Tags retire out of order, so a slot holds its own tag rather than following the tag's low bits.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      hit[s] = valid[s] && slot_tag[s] == check_tag;
+    end
+  end
+
+  assign check_hit = |hit;
+
+  always_comb begin
+    free_slot = 3'd0;
+    for (int s = 7; s >= 0; s--) begin
+      if (!valid[s]) begin
+        free_slot = 3'(s);
+      end
+    end
+  end
 
   // now advances every cycle while a tag is out, so it meets each deadline exactly once
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      expired[s] = valid[s] && now == deadline[s] && !(retire && check_tag[2:0] == 3'(s));
+      expired[s] = valid[s] && now == deadline[s] && !(retire && hit[s]);
     end
   end
 
@@ -48,9 +63,9 @@ module adapt_tags (
       now <= now + 16'd1;
       timed_out <= expired_count;
       for (int s = 0; s < 8; s++) begin
-        if (issue && issue_slot == 3'(s)) begin
+        if (issue && free_slot == 3'(s)) begin
           valid[s] <= 1'b1;
-        end else if ((retire && check_tag[2:0] == 3'(s)) || expired[s]) begin
+        end else if ((retire && hit[s]) || expired[s]) begin
           valid[s] <= 1'b0;
         end
       end
@@ -60,8 +75,9 @@ module adapt_tags (
   // a tag issued at edge t retires at edge t + timeout
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (issue && issue_slot == 3'(s)) begin
+      if (issue && free_slot == 3'(s)) begin
         deadline[s] <= now + timeout;
+        slot_tag[s] <= next_tag;
       end
     end
   end
