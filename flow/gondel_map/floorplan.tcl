@@ -126,11 +126,38 @@ puts "placement density $density"
 
 # reserved M7 tracks
 # A third of M7 over the block carries the other block's lane buses: bands 2 um wide at a
-# 6 um pitch, blocked for this block's wires and straps.
+# 6 um pitch, blocked for this block's wires and straps. The last band is cut at the die edge.
 set m7 [[ord::get_db_tech] findLayer M7]
-for {set x 0.0} {$x + 2 <= $die_width} {set x [expr {$x + 6}]} {
-    odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $x] 0 \
-        [ord::microns_to_dbu [expr {$x + 2}]] [ord::microns_to_dbu $die_height]
+set bands {}
+for {set x 0.0} {$x < $die_width} {set x [expr {$x + 6}]} {
+    lappend bands [list $x [expr {min($x + 2, $die_width)}]]
+}
+foreach band $bands {
+    lassign $band x0 x1
+    odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $x0] 0 \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $die_height]
+}
+
+# bump sites
+# Each rail has bumps on a 40 um square pitch, centred on the die, with the VSS rows half a
+# pitch above the VDD rows and half an M9 pitch east of them. A pad is 16 um wide and each one covers two whole M9 straps of its
+# own rail, so the feed enters the grid over both straps and along the pad, not at one point.
+set bump_pitch 40.0
+set bump_size 16.0
+set m9_width 1.6
+set m9_pitch 8.0
+set columns [expr {max(1, round($die_width / $bump_pitch))}]
+set rows [expr {max(1, round($die_height / $bump_pitch))}]
+set centre_x [expr {$die_width / 2}]
+set first_vss [expr {$centre_x - $m9_pitch * floor(($centre_x - $core_x0 - $m9_width / 2) / $m9_pitch)}]
+set bumps {}
+for {set i 0} {$i < $columns} {incr i} {
+    set x [expr {$centre_x + ($i - ($columns - 1) / 2.0) * $bump_pitch}]
+    for {set j 0} {$j < $rows} {incr j} {
+        set y [expr {$die_height / 2 + ($j - ($rows - 1) / 2.0) * $bump_pitch - $bump_pitch / 4}]
+        dict lappend bumps VDD [list $x $y]
+        dict lappend bumps VSS [list [expr {$x + $m9_pitch / 2}] [expr {$y + $bump_pitch / 2}]]
+    }
 }
 
 # power grid
@@ -139,16 +166,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 straps sit in every other gap between the reserved bands and take the partitions' M6
-# supply pins. M8 and M9 span the block, and the supply pins are on M9.
+# M5 and M6 straps serve the cells of the south strip and the channels. M7 straps sit in every
+# other gap between the reserved bands and take the partitions' M6 supply pins. M8 and M9 span
+# the block, M9 on the bump columns, and the supply pins are on M9.
+# Cut pitches on M6 to M7 and M8 to M9 are wider than the grid builder's own, whose vias break
+# the via spacing rules there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 12 -offset [expr {2.6 - $core_x0}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20 -offset 4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20 -offset 4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+    -pitch $m9_pitch -offset [expr {$first_vss - $core_x0}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -162,6 +193,94 @@ define_pdn_grid -name srams -macro -cells [lsort -unique [lmap inst $srams { [$i
     -voltage_domains CORE -halo $halo
 add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
+
+# The reserved bands must hold no supply wire or via on M7.
+set faults {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {"M7" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+            } elseif {[[$box getTechLayer] getName] ne "M7"} {
+                continue
+            }
+            set x0 [um [$box xMin]]
+            set x1 [um [$box xMax]]
+            foreach band $bands {
+                if {$x0 < [lindex $band 1] && $x1 > [lindex $band 0]} {
+                    lappend faults "$net_name on M7 at x $x0 to $x1 um"
+                }
+            }
+        }
+    }
+}
+if {[llength $faults]} { stage_fail "supply shapes in the reserved M7 bands:\n[join [lrange $faults 0 9] \n]" }
+
+# feed points
+# Each pad feeds the M9 straps of its rail that lie whole under it, at points 4 um apart along
+# them. Every point must fall on a strap of its net, and no rail's bumps may stand over 40 um
+# apart, or the drop analysis would rest on a feed that the layout does not have.
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+            dict lappend straps $net_name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+}
+
+proc strap_width {straps x y} {
+    foreach box $straps {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return [expr {$x1 - $x0}] }
+    }
+    return 0
+}
+
+set faults {}
+set sources {}
+dict for {net_name sites} $bumps {
+    set rail [dict get $straps $net_name]
+    foreach site $sites {
+        lassign $site x y
+        set nearest inf
+        foreach other $sites {
+            if {$other eq $site} continue
+            set nearest [expr {min($nearest, hypot([lindex $other 0] - $x, [lindex $other 1] - $y))}]
+        }
+        if {$nearest > 40.0 + 1e-6} { lappend faults [format "%s bump at %.3f %.3f is %.1f um from the next" $net_name $x $y $nearest] }
+        set covered 0
+        foreach step {-2 -1 0 1 2} {
+            set strap_x [expr {$x + $step * $m9_pitch / 2}]
+            if {abs($strap_x - $x) + $m9_width / 2 > $bump_size / 2} continue
+            if {[strap_width $rail $strap_x $y] < $m9_width - 1e-6} continue
+            incr covered
+            foreach offset {-6 -2 2 6} {
+                set point_y [expr {$y + $offset}]
+                if {[strap_width $rail $strap_x $point_y] < $m9_width - 1e-6} {
+                    lappend faults [format "%s feed point %.3f %.3f is off its full-width strap" $net_name $strap_x $point_y]
+                }
+                dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+            }
+        }
+        if {$covered < 2} { lappend faults [format "%s bump at %.3f %.3f covers %d whole straps of its rail" $net_name $x $y $covered] }
+    }
+}
+if {[llength $faults]} { stage_fail "bump sites:\n[join [lrange $faults 0 9] \n]" }
+set out [open $reports/power_sources.toml w]
+dict for {net_name points} $sources {
+    puts $out "sources.$net_name = \[[join $points {, }]\]"
+}
+close $out
+set out [open $reports/power_grid.txt w]
+dict for {net_name sites} $bumps {
+    puts $out [format "%s: %d bumps of %.0f um at a %.0f um pitch, %d feed points" $net_name [llength $sites] \
+        $bump_size $bump_pitch [llength [dict get $sources $net_name]]]
+}
+close $out
+puts [read [set in [open $reports/power_grid.txt]]][close $in]
 
 # pins
 # Each host and DAC pin faces its partition's pin on the same layer and track, across the
