@@ -12,10 +12,15 @@ proc stage_fail {message} {
     exit 1
 }
 
-# libraries at the slow corner
+# libraries, at the slow corner unless the stage sets its own corners
+if {![info exists corners]} { set corners SS }
+if {[llength $corners] > 1} { define_corners {*}$corners }
 read_lef $tech_tech_lef
 foreach lef [concat $tech_cell_lefs $tech_macro_lefs] { read_lef $lef }
-foreach liberty $tech_lib_files(SS) { read_liberty $liberty }
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach liberty $tech_lib_files($corner) { read_liberty {*}$scope $liberty }
+}
 
 # placed abstracts of the partitions below this level
 set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : ""}]
@@ -48,7 +53,9 @@ proc stage_constraints {{mode func}} {
     tech_set_rc
     set_dont_use $tech_dont_use
     tee -variable messages [list read_sdc constraints/$level.$mode.sdc]
-    set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing|no such).*$} $messages]
+    # With a second corner the timer also warns of arcs that one corner's library lacks
+    # (STA-1122), which the SDC does not cause.
+    set unmatched [regexp -all -inline -line {^(?!.*STA-1122).*(?:not found|does nothing|matches nothing|no such).*$} $messages]
     if {[llength $unmatched]} {
         stage_fail "constraints/$level.$mode.sdc names objects that do not exist:\n[join $unmatched \n]"
     }

@@ -9,6 +9,10 @@ gds = "build/map_lane/final/final.gds"
 [[macro]]
 name = "fakeram7_256x32"
 
+# the top's SRAM, simulated by the top-level testbench around the partition
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/map_lane.func.sdc"]

@@ -1,0 +1,75 @@
+set corners {SS FF}
+source flow/stage.tcl
+source flow/corners.tcl
+
+stage_open cts
+tree_constraints {estimate_parasitics -placement}
+set period [get_property [get_clocks clk] period]
+
+# global route
+# The routing layers come from the level's own file and end at M6, which leaves M7 and above
+# to the top. Every track counts: the platform's cut of a quarter left an overflow at the east
+# end of the SRAM rows, where the read data comes down from M5 and M6.
+set_global_routing_layer_adjustment M2-M6 0
+if {[catch {tee -variable messages {global_route -congestion_report_file $reports/route_congestion.rpt -verbose}} message]} {
+    stage_fail "global route failed: $message"
+}
+set overflow 0
+foreach {line count} [regexp -all -inline -line {^Total\s.*?(\d+)\s*$} $messages] { set overflow $count }
+if {$overflow > 0} { stage_fail "global route leaves an overflow of $overflow" }
+
+tree_constraints {estimate_parasitics -global_routing}
+report_corners groute
+report_stage groute
+
+# A miss of over 5% of the period at global route points back at placement or the tree, which
+# repair here would only cover up.
+set hold_margin 10
+set setup [worst_slack -max]
+tighten_input_hold
+set hold [worst_slack -min]
+if {$setup < -0.05 * $period || $hold < -0.02 * $period} {
+    stage_fail [format "timing far off at global route: setup %.1f ps, hold %.1f ps" $setup $hold]
+}
+set repaired [expr {$setup < 0 || $hold < 0}]
+if {$repaired} {
+    global_route -start_incremental
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+}
+tree_constraints {estimate_parasitics -global_routing}
+if {$repaired} { report_corners groute_repair }
+
+# fill
+# The decap cells draw M1 inside, so the rows are filled before detailed routing, which then
+# routes around them.
+filler_placement $tech_fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} { stage_fail "placement is not legal: $message" }
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [set in [open $reports/route_drc.rpt]]][close $in]]]
+}
+global_connect
+check_macros
+check_supplies 1
+
+# The database and DEF are written before extraction, which drops the router's patches.
+stage_save route
+
+extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
+write_spef $build/$level/route/$level.spef
+tree_constraints [list read_spef $build/$level/route/$level.spef]
+check_endpoints
+report_stage route
+set out [open $reports/route.txt a]
+puts $out "global_route_overflow $overflow"
+puts $out "router_violations $violations"
+close $out
+report_corners route
+report_paths route
