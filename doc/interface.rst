@@ -350,10 +350,11 @@ commits them, as one sequence that nothing interrupts. Pushes are started by:
 A push for a lane that is already pending is not repeated. Pending lanes are
 pushed one at a time in round-robin order, starting after the lane pushed
 last, so that repeated writes to one lane cannot hold back the others. A base write is performed between pushes,
-never during one, and each push reads base and offset values at its start.
+never during one, and waits while an update scan changes the offsets. Each
+push reads base and offset values at its start.
 Every committed table therefore equals ``clamp(base + offset)`` for one set of
 values. A write's new table is in use on ``dac_code`` no later than 64 cycles
-after its OKAY response leaves the port. ``LANE_STATUS[8]`` is 1 while any
+after its OKAY response is taken at the port. ``LANE_STATUS[8]`` is 1 while any
 push is pending or running, which includes the push after a core reset.
 
 Adaptation
@@ -400,8 +401,9 @@ in ``TIMEOUT_COUNT``. The time-out in force at the strobe applies. When a
 sample and the time-out of one tag fall in the same cycle, the sample is
 taken.
 
-**Update.** After ``ADAPT_SAMPLES`` accumulated samples, strobing stops and
-the unit waits until no tag is outstanding. ``ADAPT_STATUS[5]`` is 1 from
+**Update.** After ``ADAPT_SAMPLES`` accumulated samples, counted from the last
+clear pass or update scan, strobing stops and the unit waits until no tag is
+outstanding. ``ADAPT_STATUS[5]`` is 1 from
 then until the scan ends. It then reads and clears the 256
 error entries in ascending order. For each lane and level, *S* is the sum of
 the eight entries of that level. The offset moves by ``ADAPT_STEP`` down when
@@ -416,7 +418,9 @@ for tags still outstanding are accumulated as usual.
 **Access order.** Both SRAMs are single-port. On the context SRAM a sample's
 read goes ahead of a strobe's write, which is delayed by one cycle. On the
 error SRAM a sample's read-modify-write goes ahead of an AXI read, and an
-update scan or a clear pass holds off samples and AXI reads until it ends.
+update scan or a clear pass holds off samples and AXI reads until it ends. An
+update scan also holds off base writes, because it changes the offsets one
+level at a time.
 Two read-modify-writes of one entry never overlap, so no sample is lost. An
 AXI read of an entry returns its value either before or after a sample in
 flight to that entry: that order is free.

@@ -93,7 +93,7 @@ module adapt_ctrl
   // clear pass and offset clear requests
   assign clear_go = clear_request && phase == NORMAL && accum_idle && !context_read && !(context_enable && !context_write);
   assign offset_clear = offset_clear_request && phase == NORMAL;
-  assign offset_hold = offset_pending || offset_clear;
+  assign offset_hold = offset_pending || offset_clear || phase == SCAN;
   assign push_all = scan_done || offset_cleared;
 
   always_ff @(posedge clk) begin
@@ -125,7 +125,9 @@ module adapt_ctrl
     end else begin
       case (phase)
         NORMAL: begin
-          if (adapt_enable && !clear_request && !clear_active && update_samples >= samples) begin
+          // enable_seen keeps the first cycle after an enable, whose clear request is not
+          // yet raised, from starting an update on samples from before
+          if (adapt_enable && enable_seen && !clear_request && !clear_active && update_samples >= samples) begin
             phase <= WAIT;
           end
         end

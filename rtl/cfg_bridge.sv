@@ -200,8 +200,9 @@ module cfg_bridge
     end
   end
 
-  // a base write goes between two pushes, never into one
-  assign base_write = state == EXECUTE && command == CMD_BASE && !push_running && axi_rst_n;
+  // A base write goes between two pushes, never into one, and waits out an update scan,
+  // whose offsets change level by level.
+  assign base_write = state == EXECUTE && command == CMD_BASE && !push_running && !offset_hold && axi_rst_n;
 
   // request handling
   always_ff @(posedge clk) begin
