@@ -47,7 +47,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=enable",
+      "+test=tables",
+      "+test=adapt",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_mon",
+      "+test=reset_all +seed=1",
+      "+test=axi_errors",
+      "+test=traffic +seed=2",
+      "+test=reset_all +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
