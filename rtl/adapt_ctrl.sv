@@ -29,7 +29,9 @@ module adapt_ctrl
   input  logic                 full_drop,
 
   input  logic                 push_running,
+  input  logic                 push_idle,
   output logic                 offset_hold,
+  output logic                 base_hold,
   output logic                 push_all,
   output logic [3:0][7:0][7:0] offset,
   input  logic                 error_read,
@@ -94,6 +96,10 @@ module adapt_ctrl
   assign clear_go = clear_request && phase == NORMAL && accum_idle && !context_read && !(context_enable && !context_write);
   assign offset_clear = offset_clear_request && phase == NORMAL;
   assign offset_hold = offset_pending || offset_clear || phase == SCAN;
+
+  // A scan starts only once every push has been committed, and base writes wait from then
+  // until it ends, so that no push is held back for a whole scan.
+  assign base_hold = phase == START || phase == SCAN;
   assign push_all = scan_done || offset_cleared;
 
   always_ff @(posedge clk) begin
@@ -117,7 +123,7 @@ module adapt_ctrl
   end
 
   // update: stop strobing, wait for every tag, hold samples, then scan
-  assign scan_go = phase == START && accum_idle && !context_read && !(context_enable && !context_write);
+  assign scan_go = phase == START && push_idle && accum_idle && !context_read && !(context_enable && !context_write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

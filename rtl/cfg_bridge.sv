@@ -29,8 +29,10 @@ module cfg_bridge
   input  logic [15:0]           update_count,
   input  logic [3:0][7:0][7:0]  offset,
   input  logic                  offset_hold,
+  input  logic                  base_hold,
   input  logic                  push_all,
   output logic                  push_running,
+  output logic                  push_idle,
   output logic                  error_read,
   output logic [7:0]            error_entry,
   input  logic                  error_ack,
@@ -202,7 +204,7 @@ module cfg_bridge
 
   // A base write goes between two pushes, never into one, and waits out an update scan,
   // whose offsets change level by level.
-  assign base_write = state == EXECUTE && command == CMD_BASE && !push_running && !offset_hold && axi_rst_n;
+  assign base_write = state == EXECUTE && command == CMD_BASE && !push_running && !offset_hold && !base_hold && axi_rst_n;
 
   // request handling
   always_ff @(posedge clk) begin
@@ -364,6 +366,8 @@ module cfg_bridge
 
   // a base write lands between pushes, then at most three other lanes go first,
   // so its own commit leaves about 48 cycles later and stays inside the 64 promised
+  assign push_idle = push_pending == 4'd0 && !push_running;
+
   assign push_start = !push_running && push_pending != 4'd0 && !offset_hold && !base_write && wake == 2'd3;
 
   always_ff @(posedge clk) begin

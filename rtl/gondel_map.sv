@@ -103,6 +103,8 @@ module gondel_map
   logic [15:0]          update_count;
   logic [3:0][7:0][7:0] offset;
   logic                 offset_hold;
+  logic                 base_hold;
+  logic                 push_idle;
   logic                 push_all;
   logic                 push_running;
   logic                 error_read;
@@ -369,8 +371,10 @@ module gondel_map
     .update_count   (update_count),
     .offset         (offset),
     .offset_hold    (offset_hold),
+    .base_hold      (base_hold),
     .push_all       (push_all),
     .push_running   (push_running),
+    .push_idle      (push_idle),
     .error_read     (error_read),
     .error_entry    (error_entry),
     .error_ack      (error_ack),
@@ -424,7 +428,9 @@ module gondel_map
     .sample_pop       (sample_pop),
     .full_drop        (full_drop),
     .push_running     (push_running),
+    .push_idle        (push_idle),
     .offset_hold      (offset_hold),
+    .base_hold        (base_hold),
     .push_all         (push_all),
     .offset           (offset),
     .error_read       (error_read),
