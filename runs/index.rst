@@ -12,4 +12,6 @@ synth-01               map_lane     synthesis   +243   0      n/a    n/a       n
 synth-01               gondel_map   synthesis   +17    0      n/a    n/a       n/a    1,234   :doc:`synth-01`
 place-01               map_lane     dplace      +187   0      n/a    n/a       n/a    1,978   :doc:`place-01`
 place-01               gondel_map   dplace      +64    0      n/a    n/a       n/a    2,304   :doc:`place-01`
+bench-01               gondel_map   bench       n/a    n/a    n/a    n/a       n/a    n/a     :doc:`bench-01`
+route-01               map_lane     ECO         +118   0      +12    0         4      2,110   :doc:`route-01`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
