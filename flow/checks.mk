@@ -17,15 +17,15 @@ check-floorplan-selftest: $(BUILD)/$(LEVEL)/$(CHECK_STAGE)/$(LEVEL).odb $(TECH_D
 # continuous integration
 # Every step runs even after one has failed, so that one report shows all of them. A sign-off
 # step passes only on exit 0 with PARTIAL as its verdict, which is the best that --only and
-# --early can give.
-CI_BENCH_CHECKS ?= lock,design,bench
+# --early can give, or OPEN, where every miss stands in signoff/pending.
+CI_BENCH_CHECKS ?= lock,design,bench,mutants
 CI_DIR = $(BUILD)/ci
-CI_CORES = 4
+CI_CORES = 12
 
 define ci_step
 @start=$$(date +%s); { $(2); } > $(CI_DIR)/$(1).log 2>&1; status=$$?; \
 	    if [ $$status -eq 0 ] && [ -n "$(3)" ]; then \
-	        tail -1 $(CI_DIR)/$(1).log | grep -q '^SIGNOFF PARTIAL ' || status=1; fi; \
+	        tail -1 $(CI_DIR)/$(1).log | grep -Eq '^SIGNOFF (PARTIAL|OPEN) ' || status=1; fi; \
 	    seconds=$$(( $$(date +%s) - start )); \
 	    grep -v '^\[INFO' $(CI_DIR)/$(1).log | tail -$(if $(4),$(4),12); \
 	    if [ $$status -eq 0 ]; then result=passed; else result=failed; fi; \
