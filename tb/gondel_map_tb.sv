@@ -202,6 +202,7 @@ module gondel_map_tb;
 
   // host traffic
   int valid_pct [4];
+  bit host_still;
 
   function automatic logic [HOST_BITS-1:0] random_beat(int lane, bit valid);
     logic [HOST_BITS-1:0] beat;
@@ -217,6 +218,12 @@ module gondel_map_tb;
   endfunction
 
   function automatic void drive_host();
+    // long idle stretches run faster with the host pins held still
+    if (host_still) begin
+      host_valid = 0;
+      host_data = '0;
+      return;
+    end
     for (int l = 0; l < 4; l++) begin
       bit valid;
       valid = (valid_pct[l] >= 100) || (valid_pct[l] > 0 && $urandom_range(99) < valid_pct[l]);
@@ -564,6 +571,7 @@ module gondel_map_tb;
   longint config_change;
   longint err_sum [256];
   longint err_count [256];
+  int group_samples [4][GROUPS];
   int epoch_count;
   bit threshold_hit;
   longint threshold_cycle;
@@ -599,6 +607,7 @@ module gondel_map_tb;
   longint blocked_until;
   bit mon_edge_in_reset;
   bit mon_stop_request;
+  int mon_flood;
   longint last_push_cause;
 
   function automatic void adapt_reset();
@@ -622,10 +631,7 @@ module gondel_map_tb;
     adapt_on_cycle = -NEVER;
     adapt_off_response = -NEVER;
     config_change = cyc;
-    for (int e = 0; e < 256; e++) begin
-      err_sum[e] = 0;
-      err_count[e] = 0;
-    end
+    entries_clear();
     epoch_count = 0;
     threshold_hit = 0;
     closure_cycle = -NEVER;
@@ -638,6 +644,15 @@ module gondel_map_tb;
     blocked_events.delete();
     blocked_until = -NEVER;
     scan_window = 0;
+  endfunction
+
+  function automatic void entries_clear();
+    for (int e = 0; e < 256; e++) begin
+      err_sum[e] = 0;
+      err_count[e] = 0;
+    end
+    for (int l = 0; l < 4; l++)
+      for (int g = 0; g < GROUPS; g++) group_samples[l][g] = 0;
   endfunction
 
   function automatic void retire(int tag);
@@ -656,6 +671,7 @@ module gondel_map_tb;
     error = sample_error(value, 10'(cfg(a_ref(tags[tag].level))));
     err_sum[entry] += error;
     err_count[entry] += 1;
+    group_samples[tags[tag].lane][tags[tag].symbol / 8]++;
     epoch_count++;
     if (adapt_on && !threshold_hit && epoch_count >= samples_of(cfg(A_ADAPT_SAMPLES))) begin
       threshold_hit = 1;
@@ -676,10 +692,7 @@ module gondel_map_tb;
       offsets[l] = next[l];
     end
     offset_add(next, cyc + 2500);
-    for (int e = 0; e < 256; e++) begin
-      err_sum[e] = 0;
-      err_count[e] = 0;
-    end
+    entries_clear();
     epoch_count = 0;
     threshold_hit = 0;
     closure_cycle = cyc;
@@ -953,6 +966,12 @@ module gondel_map_tb;
           mon_sample_valid = 1;
           break;
         end
+      end
+      if (!mon_sample_valid && mon_flood > 0 && mon_force.size() == 0 && cyc >= mon_hold_until) begin
+        mon_current.tag = (next_tag + 128) % 256;
+        mon_current.value = 10'($urandom());
+        mon_flood--;
+        mon_sample_valid = 1;
       end
       if (mon_sample_valid) begin
         mon_sample = mon_current.value;
@@ -1242,10 +1261,7 @@ module gondel_map_tb;
           adapt_on = 1;
           adapt_stopping = 0;
           adapt_on_cycle = cyc;
-          for (int e = 0; e < 256; e++) begin
-            err_sum[e] = 0;
-            err_count[e] = 0;
-          end
+          entries_clear();
           epoch_count = 0;
           threshold_hit = 0;
           spacing_valid = 0;
@@ -1267,6 +1283,11 @@ module gondel_map_tb;
       R_INTERVAL, R_TIMEOUT, R_STEP, R_SAMPLES, R_REF: begin
         config_change = cyc;
         if (info.kind == R_INTERVAL) spacing_valid = 0;
+        // samples already taken count against a lowered threshold at once
+        if (info.kind == R_SAMPLES && adapt_on && !threshold_hit && epoch_count >= samples_of(op.data)) begin
+          threshold_hit = 1;
+          threshold_cycle = cyc;
+        end
       end
       default: ;
     endcase
@@ -1526,6 +1547,7 @@ module gondel_map_tb;
         entry = int'(error_entry(2'(tags[t].lane), tags[t].level, tags[t].previous));
         err_sum[entry] -= tags[t].contribution;
         err_count[entry] -= 1;
+        group_samples[tags[t].lane][tags[t].symbol / 8]--;
         epoch_count--;
         tags[t].ambiguous = 1;
         tags[t].outstanding = 1;
@@ -1803,11 +1825,11 @@ module gondel_map_tb;
   endtask
 
   task automatic adapt_start(int interval, int samples, int step, int timeout);
-    wr(A_ADAPT_INTERVAL, interval);
-    wr(A_ADAPT_SAMPLES, samples);
-    wr(A_ADAPT_STEP, step);
-    wr(A_ADAPT_TIMEOUT, timeout);
-    wr(A_ADAPT_CTRL, 1);
+    wr_back(A_ADAPT_INTERVAL, interval);
+    wr_back(A_ADAPT_SAMPLES, samples);
+    wr_back(A_ADAPT_STEP, step);
+    wr_back(A_ADAPT_TIMEOUT, timeout);
+    wr_back(A_ADAPT_CTRL, 1);
   endtask
 
   task automatic wait_no_update();
@@ -1868,6 +1890,143 @@ module gondel_map_tb;
     end
   endtask
 
+  // the entries compared hold samples from every group of symbol lanes of every lane
+  task automatic check_sample_spread(int least);
+    for (int l = 0; l < 4; l++)
+      for (int g = 0; g < GROUPS; g++)
+        if (group_samples[l][g] < least)
+          fail($sformatf("bench: %0d samples of lane %0d symbols %0d to %0d in the error entries, at least %0d needed",
+                         group_samples[l][g], l, 8 * g, 8 * g + 7, least));
+  endtask
+
+  // once adaptation is off, the offsets read 0, the pushes end and every lane runs on its base codes alone
+  task automatic wait_tables_cleared();
+    bit cleared;
+    longint limit;
+    limit = cyc + 2000;
+    cleared = 0;
+    while (!cleared && cyc < limit) begin
+      cleared = 1;
+      for (int l = 0; l < 4; l++)
+        for (int h = 0; h < 2; h++) begin
+          rd(a_offset(l, h));
+          want_resp(0, "OFFSET");
+          if (last_op.rdata != 0) cleared = 0;
+        end
+      if (!cleared) cycles(20);
+    end
+    if (!cleared) fail("offsets not cleared 2000 cycles after adaptation was turned off");
+    cleared = 0;
+    while (!cleared && cyc < limit + 200) begin
+      rd(A_LANE_STATUS);
+      cleared = last_op.resp == 0 && !last_op.rdata[8];
+    end
+    if (!cleared) fail("table pushes still pending after the offsets were cleared");
+    cycles(30);
+    for (int l = 0; l < 4; l++) begin
+      if (offsets[l] != 0 || offset_hist[l][offset_hist[l].size() - 1] != 0)
+        fail($sformatf("bench: lane %0d offsets not cleared in the model", l));
+      base_due[l][base_due[l].size() - 1] = cyc;
+      offset_due[l][offset_due[l].size() - 1] = cyc;
+    end
+  endtask
+
+  task automatic want_offsets();
+    for (int l = 0; l < 4; l++)
+      if (offsets[l] == 0) fail($sformatf("bench: lane %0d has no offsets to clear", l));
+  endtask
+
+  // adaptation off in the middle of an update scan
+  task automatic disable_in_scan();
+    int updates;
+    longint limit;
+    config_write(A_ADAPT_SAMPLES, 64);
+    wait_scan();
+    want_offsets();
+    rd(A_UPDATE_COUNT);
+    updates = int'(last_op.rdata);
+    rd(A_ADAPT_STATUS);
+    if (!last_op.rdata[5]) fail("ADAPT_STATUS shows no update running during the update scan");
+    wr(A_ADAPT_CTRL, 0);
+    want_resp(0, "ADAPT_CTRL write during the update scan");
+
+    // the update goes on to its end and is counted
+    limit = cyc + 1500;
+    do begin
+      rd(A_ADAPT_STATUS);
+      if (last_op.rdata[5]) cycles(20);
+    end while (last_op.rdata[5] && cyc < limit);
+    if (last_op.rdata[5]) fail("update scan still running 1500 cycles after adaptation was turned off");
+    rd(A_UPDATE_COUNT);
+    if (int'(last_op.rdata) != updates + 1)
+      fail($sformatf("UPDATE_COUNT reads %0d after the update that adaptation off met, expected %0d",
+                     last_op.rdata, updates + 1));
+
+    // then only base codes
+    wait_tables_cleared();
+    cycles(400);
+    wait_quiet();
+    wait_tables_cleared();
+  endtask
+
+  // adaptation off while base writes to the same and to other lanes keep coming
+  task automatic disable_in_base_writes(int delay, bit after_scan);
+    axi_op ops [$];
+    axi_op op;
+    int lane;
+    longint limit;
+    if (!adapt_on) begin
+      wr_back(A_ADAPT_SAMPLES, 8);
+      wr_back(A_ADAPT_CTRL, 1);
+    end
+    wait_closures(1);
+    config_write(A_ADAPT_SAMPLES, 32'hFFFF);
+    wait_no_update();
+    want_offsets();
+    // right after the scan its four pushes are still pending
+    if (after_scan) begin
+      limit = cyc + 1500;
+      do rd(A_ADAPT_STATUS); while (last_op.rdata[5] && cyc < limit);
+      if (last_op.rdata[5]) fail("update scan never ended");
+    end else begin
+      while (cyc < closure_cycle + 1000) @(tick);
+    end
+
+    lane = $urandom_range(3);
+    for (int i = 0; i < (after_scan ? delay % 3 : 3); i++) begin
+      op = new_op(1, a_base((lane + i) % 4, $urandom_range(1)), $urandom(), 4'($urandom()));
+      issue(op);
+      ops.push_back(op);
+    end
+    cycles(delay);
+    op = new_op(1, A_ADAPT_CTRL, 0);
+    issue(op);
+    ops.push_back(op);
+    for (int i = 0; i < 3; i++) begin
+      op = new_op(1, a_base((lane + 3 * i) % 4, $urandom_range(1)), $urandom(), 4'($urandom()));
+      issue(op);
+      ops.push_back(op);
+    end
+    foreach (ops[i]) begin
+      finish_op(ops[i]);
+      if (ops[i].aborted || ops[i].resp != 0)
+        fail($sformatf("write to %04h around adaptation off: response %0d", ops[i].addr, ops[i].resp));
+    end
+    wait_tables_cleared();
+    wait_quiet();
+  endtask
+
+  // a flood of stale samples, one at every mon_clk edge
+  task automatic stale_flood(int count);
+    longint limit;
+    mon_flood = count;
+    limit = cyc + 6 * longint'(count) + 1000;
+    while (mon_flood > 0 && cyc < limit) @(tick);
+    if (mon_flood > 0) fail($sformatf("bench: %0d stale samples never sent", mon_flood));
+    mon_flood = 0;
+    cycles(100);
+  endtask
+
   // settle a sample that a monitor reset may have lost
   task automatic resolve_ambiguous();
     int pending [$];
@@ -1903,6 +2062,7 @@ module gondel_map_tb;
         entry = int'(error_entry(2'(tags[t].lane), tags[t].level, tags[t].previous));
         err_sum[entry] += tags[t].contribution;
         err_count[entry] += 1;
+        group_samples[tags[t].lane][tags[t].symbol / 8]++;
         epoch_count++;
       end
       tags[t].ambiguous = 0;
@@ -1984,6 +2144,21 @@ module gondel_map_tb;
     mon_run = 1;
   endtask
 
+  // every read-write register, each read compared with the model in op_completed
+  task automatic check_rw_registers();
+    foreach (shadow[addr]) begin
+      rd(addr);
+      want_resp(0, $sformatf("register %04h", addr));
+    end
+  endtask
+
+  task automatic wr_back(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    wr(addr, data, strb);
+    want_resp(0, $sformatf("write to %04h", addr));
+    rd(addr);
+    want_resp(0, $sformatf("read back of %04h", addr));
+  endtask
+
   // reset values of the whole register map
   task automatic check_reset_values();
     rd(A_ID);
@@ -1993,10 +2168,7 @@ module gondel_map_tb;
     want_data(32'hF0, "LANE_STATUS");
     rd(A_ADAPT_STATUS);
     want_data(32'h0, "ADAPT_STATUS");
-    foreach (shadow[addr]) begin
-      rd(addr);
-      want_resp(0, $sformatf("register %04h", addr));
-    end
+    check_rw_registers();
     for (int l = 0; l < 4; l++)
       for (int h = 0; h < 2; h++) begin
         rd(a_offset(l, h));
@@ -2101,9 +2273,10 @@ module gondel_map_tb;
       wr(a_base(l, 1), $urandom(), 4'($urandom()));
     end
     // the outer levels are driven into clamping
-    wr(a_ref(0), 0);
-    wr(a_ref(7), 1023);
-    for (int v = 1; v < 7; v++) wr(a_ref(v), $urandom_range(1023));
+    wr_back(a_ref(0), 0);
+    wr_back(a_ref(7), 1023);
+    for (int v = 1; v < 7; v++) wr_back(a_ref(v), $urandom_range(1023));
+    check_rw_registers();
     set_monitor(5, 120, 5, 5, 4, 30);
     set_traffic(100, 60, 90, 25);
     set_lanes(4'($urandom_range(15, 1)));
@@ -2117,6 +2290,7 @@ module gondel_map_tb;
     adapt_stop();
     wait_quiet();
     check_counters();
+    check_rw_registers();
     set_lanes(4'h0);
     cycles(50);
     if (checked_beats < 4000) fail("too few beats checked");
@@ -2203,7 +2377,7 @@ module gondel_map_tb;
   task automatic test_tables();
     power_on();
     load_codebooks(4, 1);
-    for (int v = 0; v < 8; v++) wr(a_ref(v), v % 2 ? 1023 : 0);
+    for (int v = 0; v < 8; v++) wr_back(a_ref(v), v % 2 ? 1023 : 0);
     set_monitor(5, 30, 0, 0, 0, 0);
     set_traffic(100, 100, 100, 100);
     set_lanes(4'hF);
@@ -2214,6 +2388,9 @@ module gondel_map_tb;
       if ($urandom_range(15) == 0) rd(a_offset($urandom_range(3), $urandom_range(1)));
       cycles($urandom_range(40));
     end
+
+    // adaptation off at many distances from the pushes of base writes
+    for (int k = 0; k < 10; k++) disable_in_base_writes(k < 5 ? 6 * k : k - 5, k >= 5);
     adapt_stop();
     wait_quiet();
     check_counters();
@@ -2221,6 +2398,7 @@ module gondel_map_tb;
     rd(A_LANE_STATUS);
     if (last_op.rdata[8]) fail("table push still pending when idle");
     if (closures < 3) fail($sformatf("only %0d updates raced the base writes", closures));
+    check_rw_registers();
   endtask
 
   // target offsets of the adaptation run
@@ -2234,7 +2412,7 @@ module gondel_map_tb;
     check_error_entries();
     load_codebooks(4, 1);
     for (int v = 0; v < 8; v++)
-      wr(a_ref(v), {22'd0, monitor_curve(8'(int'(BASE_RESET[8*v +: 8]) + target[v]))});
+      wr_back(a_ref(v), {22'd0, monitor_curve(8'(int'(BASE_RESET[8*v +: 8]) + target[v]))});
     step = 2;
     set_monitor(10, 70, 3, 3, 3, 0);
     set_traffic(100, 100, 100, 100);
@@ -2274,9 +2452,16 @@ module gondel_map_tb;
     config_write(A_ADAPT_SAMPLES, 32'hFFFF);
     wait_no_update();
     cycles(800);
+    // one live lane at a time, so that every symbol group of every lane collects samples
+    for (int l = 0; l < 4; l++) begin
+      set_lanes(4'b1 << l);
+      cycles(1600);
+    end
+    set_lanes(4'hF);
     wr(A_ADAPT_CTRL, 0);
     wait_quiet();
     entries_compared = 0;
+    check_sample_spread(10);
     check_error_entries();
     check_counters();
 
@@ -2302,9 +2487,9 @@ module gondel_map_tb;
         if (value > target[v] + step || value < target[v] - step)
           fail($sformatf("lane %0d level %0d offset %0d, target %0d", l, v, value, target[v]));
       end
-    wr(A_ADAPT_CTRL, 0);
-    wait_quiet();
+    disable_in_scan();
     check_counters();
+    check_rw_registers();
     if (count_sure(E_FULL) != 4) fail("bench: the FIFO burst did not overflow by 4");
     if (count_sure(E_TIMEOUT) < 8) fail("bench: too few time-outs");
     if (entries_compared < 256) fail("bench: error entries not compared");
@@ -2490,6 +2675,28 @@ module gondel_map_tb;
     wait_quiet();
     check_counters();
     check_error_entries(0, 63);
+
+    // STALE_COUNT stops at 0xFFFF, keeps it through monitor and AXI resets, and a core reset clears it
+    set_lanes(4'h0);
+    host_still = 1;
+    stale_flood(16'hFFFF - count_sure(E_STALE) + 4);
+    check_counters();
+    rd(A_STALE_COUNT);
+    want_data(32'hFFFF, "STALE_COUNT after more than 0xFFFF stale samples");
+    stale_flood(3);
+    rd(A_STALE_COUNT);
+    want_data(32'hFFFF, "saturated STALE_COUNT after three more stale samples");
+    mon_reset_pulse(8);
+    cycles(100);
+    axi_reset_pulse(8);
+    check_counters();
+    rd(A_STALE_COUNT);
+    want_data(32'hFFFF, "saturated STALE_COUNT after a monitor and an AXI reset");
+    core_reset_pulse(32);
+    settle();
+    rd(A_STALE_COUNT);
+    want_data(0, "STALE_COUNT after a core reset");
+    check_counters();
   endtask
 
   task automatic test_reset_all();
@@ -2644,6 +2851,18 @@ module gondel_map_tb;
     want_data(32'hCAFE_F00D, "last codebook word");
     wr(a_codebook(0, 0, 0), 32'h0);
 
+    // every SRAM of every lane returns its own word
+    for (int l = 0; l < 4; l++)
+      for (int g = 0; g < GROUPS; g++) begin
+        wr(a_codebook(l, g, 16 * l + g), {8'(l), 8'(g), 16'($urandom())});
+        want_resp(0, "codebook write to a drained lane");
+      end
+    for (int l = 0; l < 4; l++)
+      for (int g = 0; g < GROUPS; g++) begin
+        rd(a_codebook(l, g, 16 * l + g));
+        want_resp(0, "codebook read of a drained lane");
+      end
+
     // codebook of an enabled lane
     load_codebooks(1, 1);
     set_traffic(0, 40, 0, 0);
@@ -2699,6 +2918,18 @@ module gondel_map_tb;
       finish_op(last_op);
       want_resp(1, "unmapped read with back-pressure");
     end
+    check_rw_registers();
+
+    // a write changes its own register and no other
+    foreach (shadow[addr]) begin
+      logic [31:0] value;
+      value = $urandom();
+      if (addr == A_LANE_ENABLE) value[3:0] = 0;
+      if (addr == A_ADAPT_CTRL) value[0] = 0;
+      wr(addr, value);
+      want_resp(0, $sformatf("write to %04h", addr));
+      check_rw_registers();
+    end
   endtask
 
   // run lengths
@@ -2734,6 +2965,8 @@ module gondel_map_tb;
     mon_clk = 0;
     mon_run = 1;
     mon_stop_request = 0;
+    mon_flood = 0;
+    host_still = 0;
     rst_n = 0;
     axi_rst_n = 0;
     mon_rst_n = 0;
@@ -2784,7 +3017,8 @@ module gondel_map_tb;
     on_mon_fall();
 
     case (test_name)
-      "workload", "tables", "reset_axi": max_cycles = 40000;
+      "workload", "reset_axi": max_cycles = 40000;
+      "reset_mon": max_cycles = 400000;
       "enable", "axi_errors": max_cycles = 20000;
       "adapt": max_cycles = 120000;
       default: max_cycles = 80000;
