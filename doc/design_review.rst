@@ -50,9 +50,9 @@ S2  A reset asserted asynchronously a few ps    high      Assertion synchronized
     SRAM enables and clock-gate enables inside             Minimum reset lengths include the           of the reset scheme at sign-off
     their setup windows.                                   synchronizer delay.
 S3  The adaptation unit's clock gate is         medium    Gate held open in reset. Afterwards it      ``reset_core``, ``adapt`` (clear pass
-    closed during reset, so its reset never                closes only when the unit is idle, so a     after reset from random SRAM contents);
-    acts, and turning adaptation off during a              running update finishes first.              adaptation turned off during a scan is
-    scan freezes it half done.                                                                         not tested yet
+    closed during reset, so its reset never                closes only when the unit is idle, so a     after reset from random SRAM contents,
+    acts, and turning adaptation off during a              running update finishes first.              adaptation turned off during an update
+    scan freezes it half done.                                                                         scan)
 S4  After an AXI reset alone, a new read        medium    The AXI reset reaches the bridge, which     ``reset_axi``
     receives the response of a read that an                cancels a waiting request and discards an
     update scan held off.                                  old response. Ready stays low until the

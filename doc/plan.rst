@@ -17,23 +17,28 @@ plan is kept in :doc:`design_review`.
 Levels and sizes
 ----------------
 
-============  ==========================  =========================  =================
-level         SRAMs                        cells, planned             cells, measured
-============  ==========================  =========================  =================
-map_lane      8 x ``fakeram7_256x32``      22,000                     see `LANES`_
-gondel_map    2 x ``fakeram_256x64``       14,000 (own logic)         see `LANES`_
-whole block   34                           102,000
-============  ==========================  =========================  =================
+============  ==========================  ===================  ========================
+level         SRAMs                        cells, planned       cells, placed
+============  ==========================  ===================  ========================
+map_lane      8 x ``fakeram7_256x32``      22,000               13,637
+gondel_map    2 x ``fakeram_256x64``       14,000 (own logic)   23,392 with port buffers
+whole block   34                           102,000              78,000
+============  ==========================  ===================  ========================
 
 LANES
 ~~~~~
 
 ``LANES`` (symbol lanes per partition) sets the width of the partition and
 moves the size most. It is a multiple of 8 from 56 to 64 and is held in the
-package ``gondel_pkg``. Synthesis starts at 64, and the value is then set to
+package ``gondel_pkg``. Synthesis started at 64, and the value was to be set to
 the one whose placed cell count comes nearest 22,000 per partition. Function is
-neither padded nor cut to reach a count. The counts of the first synthesis and
-the decision are recorded in :doc:`/runs/index` and repeated here once made.
+neither padded nor cut to reach a count.
+
+The first synthesis gave 9,498 cells for the partition at 64 lanes and 8,343
+at 56, and the placed partition holds 13,637 cells at 64 lanes. Every allowed
+width is far below the estimate, so ``LANES`` is 64. The top's own logic
+synthesized to 8,912 cells, and the whole block places about 78,000 cells
+against the estimate of 102,000.
 
 Partition datapath
 ------------------

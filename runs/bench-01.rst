@@ -42,11 +42,33 @@ The workload carries all four lanes at full rate with adaptation running, so
 176 host bits are accepted per cycle per optical lane, the full
 ``22 * GROUPS``.
 
+Mutants
+-------
+
+The first mutant run caught 25 of 30 mutants over all modules, under the bar
+of 85%. The survivors were answered with better tests, and the design was not
+changed: register and codebook read-back after every write, a spread of
+strobes over every group of every lane before the exact comparison of all 256
+error entries, adaptation turned off during an update scan and among base
+writes, and a counter driven to saturation. At commit 62a58b7::
+
+    all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    control pass 100 % (at least 70), 20 of 20 caught
+
+Three survivors change no output that the specification defines, so no test
+at the top can catch them. A stuck load enable of the shadow table's level 7
+loads it every cycle, but a push always writes level 7 last and commits on the
+next cycle. An inverted scan bypass in the synchronizer that brings
+``mon_rst_n`` into the core domain moves the read side's reset by about three
+cycles, which the FIFO's unspecified latency allows. A push hold that misses
+the offset clear lets a push start on the edge of the clear, and that push
+already reads the cleared offsets.
+
 What was not checked
 --------------------
 
-Counter saturation at 0xFFFF, scan outputs, and a read presented before a
-write in a later cycle are not exercised. The equality of the precoder state
+Scan outputs, and a read presented before a write in a later cycle, are not
+exercised. The equality of the precoder state
 copies is held by an assertion in the RTL, because the testbench may not
 reach inside the design. Tag values repeat every 256 strobes, and a tag that
 stays outstanding that long (a time-out above about 2,000 cycles with lost
