@@ -53,10 +53,20 @@ set_output_delay {*}$outside -max 450 $strobe_outputs
 set_output_delay {*}$outside -min 0 $strobe_outputs
 
 # scan chains, south edge
-set_input_delay {*}$outside -max 200 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 200 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# The scan bits of a chain are timed on the chain's own clock. Layout stitches the axi_clk
+# flops into chain 38 and the mon_clk flops into chain 39, and all other chains are on clk.
+# Timed on clk, chain 39 would cross into mon_clk, where the false hold paths above remove
+# its hold check.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 38} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 200 [get_ports $core_scan_inputs]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$outside -max 200 [get_ports $core_scan_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_outputs]
 
 # AXI4-Lite, south edge
 set outside [at_mean_arrival axi_clk]
@@ -67,8 +77,20 @@ set axi_outputs [get_ports -filter {direction == output} s_axi_*]
 set_output_delay {*}$outside -max 900 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
+# axi_clk scan chain
+set_input_delay {*}$outside -max 200 [get_ports {scan_in[38]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[38]}]
+set_output_delay {*}$outside -max 200 [get_ports {scan_out[38]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[38]}]
+
 # monitor sample, south edge
 set outside [at_mean_arrival mon_clk]
 set sample_inputs [get_ports {mon_sample_valid mon_sample[*] mon_sample_tag[*]}]
 set_input_delay {*}$outside -max 2000 $sample_inputs
 set_input_delay {*}$outside -min 0 $sample_inputs
+
+# mon_clk scan chain
+set_input_delay {*}$outside -max 200 [get_ports {scan_in[39]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[39]}]
+set_output_delay {*}$outside -max 200 [get_ports {scan_out[39]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[39]}]

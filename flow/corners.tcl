@@ -38,18 +38,31 @@ proc report_corners {stage} {
     }
 }
 
+# clock insertion of a level with a clock script of its own
+proc level_clock_report {stage} {
+    global level reports corners lanes
+    if {![file exists flow/$level/clocks.tcl]} return
+    source flow/$level/clocks.tcl
+    set lanes [partition_clock_pins]
+    clock_report $reports/${stage}_clocks.txt $corners
+}
+
 # SRAM clock
 # The SRAMs sit behind their own clock gate, and the tree builder gives that gate a subtree of
 # its own. Each SRAM clock pin must arrive within 5% of the period of the mean arrival at the
 # registers, or its address hold and read data setup are paid for by the registers around it.
+# Partitions are macros too, and are left out.
 proc check_sram_clock {} {
-    global corners
+    global corners partitions
     set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $partitions} continue
+        set pin [get_pins -quiet [$inst getName]/clk]
+        if {![llength $pin]} { stage_fail "SRAM [$inst getName] has no clk pin" }
+        lappend pins $pin
     }
-    if {[llength $pins] != 8} { stage_fail "found [llength $pins] SRAM clock pins, not 8" }
+    if {![llength $pins]} { stage_fail "found no SRAM clock pin" }
     set faults {}
     foreach corner $corners {
         set mean [mean_clock_arrival clk $corner]
@@ -62,16 +75,27 @@ proc check_sram_clock {} {
         }
     }
     if {[llength $faults]} { stage_fail "SRAM clock off the register tree:\n[join $faults \n]" }
-    puts "SRAM clock: every pin within [format %.0f $limit] ps of the register mean"
+    puts "SRAM clock: [llength $pins] pins within [format %.0f $limit] ps of the register mean"
 }
 
 # input port hold
 # Sign-off times an input's hold from the early clock arrival at the reference register,
 # which lies 10 to 13 ps ahead of the arrival that this timer takes at SS. Until the
-# constraints are read again, the inputs are given a min delay of -20 ps to pay for it.
+# constraints are read again, every min input delay is lowered by 20 ps to pay for it, each on
+# its own clock and reference pin. The delays are read back from the timer's own SDC.
 proc tighten_input_hold {} {
-    set inputs [lmap port [all_inputs] {
-        expr {[get_name $port] in {clk scan_en scan_mode} ? [continue] : $port}
-    }]
-    set_input_delay {*}[at_mean_arrival clk] -min -20 $inputs
+    global build level
+    set file $build/$level/input_delays.sdc
+    write_sdc $file
+    set in [open $file]
+    set lines [split [read $in] \n]
+    close $in
+    file delete $file
+    set count 0
+    foreach line $lines {
+        if {![regexp {^set_input_delay (\S+) (.* -min .*)$} $line -> delay rest]} continue
+        eval [list set_input_delay [expr {$delay - 20}]] $rest
+        incr count
+    }
+    if {!$count} { stage_fail "no min input delay to tighten" }
 }

@@ -1,4 +1,5 @@
 set corners {SS FF}
+set partition_views 1
 source flow/stage.tcl
 source flow/corners.tcl
 
@@ -25,6 +26,7 @@ if {[worst_slack -max] >= 0 && $hold >= 0} {
         file mtime $folder/$level.$kind [clock seconds]
     }
     file copy -force $reports/route.txt $reports/eco.txt
+    if {[file exists $reports/route_clocks.txt]} { file copy -force $reports/route_clocks.txt $reports/eco_clocks.txt }
     exit
 }
 
@@ -98,6 +100,7 @@ if {[file exists $reports/eco_drc.rpt]} {
 }
 global_connect
 check_macros
+check_obstructions
 check_supplies 1
 
 stage_save eco
@@ -113,3 +116,4 @@ puts $out "router_violations $violations"
 close $out
 report_corners eco
 report_paths eco
+level_clock_report eco

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -10,6 +11,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file whose LEF/DEF layer map is used")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--partition-gds", nargs="*", default=[], help="layouts of the partitions that the DEF places")
 parser.add_argument("--empty", default="", help="cells that may have no layout, as a regular expression")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -17,7 +19,8 @@ args = parser.parse_args()
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+# The technology file reads LEF paths from the DEF's folder.
+options.lefdef_config.lef_files = [os.path.abspath(name) for name in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
@@ -33,6 +36,38 @@ for cell in layout.each_cell():
 for name in args.gds:
     layout.read(name)
 
+
+def shapes(layout, cell):
+    found = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in cell.each_shape(index):
+            geometry = str(shape.dtext) if shape.is_text() else str(shape.dpolygon)
+            found.append((info.layer, info.datatype, geometry))
+    return sorted(found)
+
+
+# A partition's GDS brings the library cells and vias again, which are kept as they are and
+# must be the same there. Only cells still without a layout are taken from it.
+faults = 0
+options = db.LoadLayoutOptions()
+options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+for name in args.partition_gds:
+    incoming = db.Layout()
+    incoming.read(name)
+    for cell in incoming.each_cell():
+        existing = layout.cell(cell.name)
+        if existing is not None and not existing.is_empty() and shapes(layout, existing) != shapes(incoming, cell):
+            print(f"error: {cell.name} in {name} differs from the one already laid out")
+            faults += 1
+    for cell in layout.each_cell():
+        cell.ghost_cell = cell.is_empty()
+    layout.read(name, options)
+    for cell in layout.each_cell():
+        cell.ghost_cell = False
+if faults:
+    sys.exit(1)
+
 # Port pins come only on the pin datatype. They are drawn on the metal too, so that a wire of
 # the level above that meets a pin at the edge of the die meets metal.
 pin_datatype, metal_datatype = 251, 0
@@ -46,7 +81,6 @@ result.dbu = layout.dbu
 result.create_cell(args.top).copy_tree(top)
 
 allowed = re.compile(args.empty) if args.empty else None
-faults = 0
 for cell in result.each_cell():
     if cell.is_empty():
         if allowed and allowed.fullmatch(cell.name):

@@ -1,4 +1,5 @@
 set corners {SS FF}
+set partition_views 1
 source flow/stage.tcl
 source flow/corners.tcl
 
@@ -7,10 +8,14 @@ tree_constraints {estimate_parasitics -placement}
 set period [get_property [get_clocks clk] period]
 
 # global route
-# The routing layers come from the level's own file and end at M6, which leaves M7 and above
-# to the top. Every track counts: the platform's cut of a quarter left an overflow at the east
-# end of the SRAM rows, where the read data comes down from M5 and M6.
-set_global_routing_layer_adjustment M2-M6 0
+# The routing layers come from the level's own file: M2 to M6 in the partition, which leaves
+# M7 and above to the top, and M2 to M7 at the top. Every track counts: the platform's cut of
+# a quarter left an overflow at the east end of the SRAM rows, where the read data comes down
+# from M5 and M6.
+set block [ord::get_db_block]
+set bottom_layer [[[ord::get_db_tech] findRoutingLayer [$block getMinRoutingLayer]] getName]
+set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_global_routing_layer_adjustment $bottom_layer-$top_layer 0
 if {[catch {tee -variable messages {global_route -congestion_report_file $reports/route_congestion.rpt -verbose}} message]} {
     stage_fail "global route failed: $message"
 }
@@ -23,15 +28,15 @@ report_corners groute
 report_stage groute
 
 # A miss of over 5% of the period at global route points back at placement or the tree, which
-# repair here would only cover up.
+# repair here would only cover up. It is judged before the input hold is tightened for repair.
 set hold_margin 10
 set setup [worst_slack -max]
-tighten_input_hold
 set hold [worst_slack -min]
 if {$setup < -0.05 * $period || $hold < -0.02 * $period} {
     stage_fail [format "timing far off at global route: setup %.1f ps, hold %.1f ps" $setup $hold]
 }
-set repaired [expr {$setup < 0 || $hold < 0}]
+tighten_input_hold
+set repaired [expr {$setup < 0 || [worst_slack -min] < 0}]
 if {$repaired} {
     global_route -start_incremental
     repair_timing -setup
@@ -57,6 +62,7 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 global_connect
 check_macros
+check_obstructions
 check_supplies 1
 
 # The database and DEF are written before extraction, which drops the router's patches.
@@ -73,3 +79,4 @@ puts $out "router_violations $violations"
 close $out
 report_corners route
 report_paths route
+level_clock_report route

@@ -99,10 +99,11 @@ if {$level eq "map_lane"} {
 }
 
 # order
-proc first_stage {inst} { string match {*sync*stage\[0\]*} [string map {\\ {}} [$inst getName]] }
+proc sync_stage {inst} { string match {*sync*stage\[*} [string map {\\ {}} [$inst getName]] }
 
 # Nearest neighbour from the flop closest to the chain's scan input. A chain must not end on
-# the first stage of a synchronizer, so such a flop is moved ahead of the last one.
+# a synchronizer stage, which may feed only the next stage, so such flops are moved ahead of
+# the last one.
 proc order {insts start} {
     set left {}
     foreach inst $insts { dict set left $inst [centre $inst] }
@@ -125,7 +126,7 @@ proc order {insts start} {
         dict unset left $best
     }
     set tail {}
-    while {[llength $order] > 1 && [first_stage [lindex $order end]]} {
+    while {[llength $order] > 1 && [sync_stage [lindex $order end]]} {
         lappend tail [lindex $order end]
         set order [lrange $order 0 end-1]
     }
@@ -143,7 +144,7 @@ dict for {chain insts} [lsort -stride 2 -integer -index 0 $members] {
     if {[llength $clocks] != 1} { stage_fail "chain $chain mixes clocks $clocks" }
 
     set ordered [order $insts [port_centre "scan_in\[$chain\]"]]
-    if {[first_stage [lindex $ordered end]]} { stage_fail "chain $chain ends on a synchronizer" }
+    if {[sync_stage [lindex $ordered end]]} { stage_fail "chain $chain ends on a synchronizer" }
 
     set input [$block findBTerm "scan_in\[$chain\]"]
     set net [$input getNet]

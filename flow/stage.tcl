@@ -22,11 +22,21 @@ foreach corner $corners {
     foreach liberty $tech_lib_files($corner) { read_liberty {*}$scope $liberty }
 }
 
-# placed abstracts of the partitions below this level
+# partitions below this level
+# Stages up to the clock tree read the placed abstracts. A stage that sets partition_views
+# reads the routed partition's views instead, the Liberty of each corner in its own corner.
 set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : ""}]
 foreach partition $partitions {
-    read_lef $build/$partition/abstract/$partition.lef
-    read_liberty $build/$partition/abstract/$partition.lib
+    if {[info exists partition_views]} {
+        read_lef $build/$partition/views/$partition.lef
+        foreach corner $corners {
+            set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+            read_liberty {*}$scope $build/$partition/views/${partition}_[string tolower $corner].lib
+        }
+    } else {
+        read_lef $build/$partition/abstract/$partition.lef
+        read_liberty $build/$partition/abstract/$partition.lib
+    }
 }
 
 # The routing layers are not kept in the database and come from the level's own file.
@@ -62,11 +72,32 @@ proc stage_constraints {{mode func}} {
     check_endpoints $mode
 }
 
+# Once the tree is built, this timer counts an input port that drives nothing (the AXI
+# protection bits, which the slave ignores) as an unconstrained endpoint, where the sign-off
+# timer does not. Such ports are listed and let pass. Every other unconstrained endpoint fails
+# the stage, and so does a count that the listed names do not account for.
 proc check_endpoints {{mode func}} {
     tee -variable messages {check_setup -unconstrained_endpoints -verbose}
-    if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $messages -> count]} {
-        stage_fail "$count unconstrained endpoints in mode $mode"
+    if {![regexp {There (?:is|are) (\d+) unconstrained endpoint} $messages -> count]} return
+    set names [lmap line [regexp -all -inline -line {^  \S+$} $messages] { string trim $line }]
+    set loadless {}
+    set open {}
+    foreach name $names {
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" &&
+            ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
+            lappend loadless $name
+        } else {
+            lappend open $name
+        }
     }
+    if {[llength $names] != $count} {
+        stage_fail "$count unconstrained endpoints in mode $mode, of which [llength $names] are named"
+    }
+    if {[llength $open]} {
+        stage_fail "[llength $open] unconstrained endpoints in mode $mode, such as [lrange $open 0 9]"
+    }
+    puts "inputs that drive nothing, not timed in mode $mode: $loadless"
 }
 
 proc um {dbu} { ord::dbu_to_microns $dbu }
@@ -127,6 +158,69 @@ proc check_macros {} {
     }
     if {[llength $faults]} { stage_fail "illegal macros:\n[join [lsort -unique $faults] \n]" }
     puts "macros: [llength $macros] legal"
+}
+
+# routing obstructions
+# No wire, via or strap may lie in a routing obstruction of the block itself, such as the
+# reserved M7 bands of the top. Obstructions of instances are left to the router.
+proc check_obstructions {} {
+    set block [ord::get_db_block]
+    set reserved {}
+    foreach obstruction [$block getObstructions] {
+        if {[$obstruction getInstance] ne "NULL"} continue
+        set box [$obstruction getBBox]
+        dict lappend reserved [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {![dict size $reserved]} {
+        puts "obstructions: none in the block"
+        return
+    }
+    set faults {}
+    set shape [odb::new_dbShape]
+    set shapes [odb::new_dbWireShapeItr]
+    foreach net [$block getNets] {
+        set boxes {}
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $shapes begin $wire
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+                } else {
+                    set layers [list [$shape getTechLayer]]
+                }
+                foreach layer $layers {
+                    if {[dict exists $reserved $layer]} { lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set layers [list [$via getBottomLayer] [$via getTopLayer]]
+                } else {
+                    set layers [list [$box getTechLayer]]
+                }
+                foreach layer $layers {
+                    if {[dict exists $reserved $layer]} { lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+                }
+            }
+        }
+        foreach entry $boxes {
+            lassign $entry layer x0 y0 x1 y1
+            foreach area [dict get $reserved $layer] {
+                lassign $area ax0 ay0 ax1 ay1
+                if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} {
+                    lappend faults [format "%s on %s at %.3f %.3f" [$net getName] [$layer getName] [um $x0] [um $y0]]
+                    break
+                }
+            }
+        }
+    }
+    if {[llength $faults]} { stage_fail "[llength $faults] shapes in routing obstructions, such as:\n[join [lrange $faults 0 9] \n]" }
+    puts "obstructions: [tcl::mathop::+ {*}[lmap layer [dict keys $reserved] { llength [dict get $reserved $layer] }]] areas, no wire in any"
 }
 
 proc pin_side {port} {
