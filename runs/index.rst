@@ -14,4 +14,5 @@ place-01               map_lane     dplace      +187   0      n/a    n/a       n
 place-01               gondel_map   dplace      +64    0      n/a    n/a       n/a    2,304   :doc:`place-01`
 bench-01               gondel_map   bench       n/a    n/a    n/a    n/a       n/a    n/a     :doc:`bench-01`
 route-01               map_lane     ECO         +118   0      +12    0         4      2,110   :doc:`route-01`
+route-02               gondel_map   route       +94    0      +9     0         0      2,937   :doc:`route-02`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
