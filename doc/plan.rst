@@ -253,3 +253,17 @@ enable gate each partition stripe when the lane is disabled and drained, the
 SRAM group on pipeline reads and configuration accesses, the table replicas and
 shadow table by their load enables, and the adaptation unit while it is idle
 and off. The stripe gates and the adaptation gate are held open during reset.
+
+Stage margins
+-------------
+
+Timing is judged at each stage against the slack predicted after the clock
+tree, and the routed worst slack of each path group must land within 25 ps of
+that prediction. The flow keeps a database after every stage and a margin
+table in the run records, so that a gap between stages is seen where it
+opens. Carrying slack from global placement through legalization and detailed
+placement to the final timing, and reserving routing resources early so that
+the final routes do not detour, are the concerns that "Challenges of FPGA
+Physical Design" describes in its sections II (placement) and III (routing);
+the reserved M7 bands at the top are such a reservation, made in the
+floorplan rather than left to the router.
