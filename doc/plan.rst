@@ -264,6 +264,6 @@ table in the run records, so that a gap between stages is seen where it
 opens. Carrying slack from global placement through legalization and detailed
 placement to the final timing, and reserving routing resources early so that
 the final routes do not detour, are the concerns that "Challenges of FPGA
-Physical Design" describes in its sections II (placement) and III (routing);
-the reserved M7 bands at the top are such a reservation, made in the
+Physical Design" describes in its sections II (placement) and III (routing).
+The reserved M7 bands at the top are such a reservation, made in the
 floorplan rather than left to the router.
