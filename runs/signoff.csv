@@ -1,0 +1,15 @@
+name,figure,value
+map_lane,bench_cycles,10833
+map_lane,bench_lane_bits_per_cycle,176
+map_lane,cell_area_um2,2027.86
+map_lane,core_area_um2,9170.7
+map_lane,die_area_um2,9592.47
+map_lane,excepted_endpoints,0
+map_lane,exceptions,4
+map_lane,hold_slack_ns,0.007768
+map_lane,period_ns,1
+map_lane,power_mw,28.2016
+map_lane,setup_slack_ns,0.119867
+map_lane,synth_cells,9498
+map_lane,timed_endpoints,13006
+map_lane,wire_length_um,111048
