@@ -1931,6 +1931,12 @@ module gondel_map_tb;
     end
   endtask
 
+  function automatic bit every_lane_offset();
+    for (int l = 0; l < 4; l++)
+      if (offsets[l] == 0) return 0;
+    return 1;
+  endfunction
+
   task automatic want_offsets();
     for (int l = 0; l < 4; l++)
       if (offsets[l] == 0) fail($sformatf("bench: lane %0d has no offsets to clear", l));
@@ -1980,6 +1986,8 @@ module gondel_map_tb;
       wr_back(A_ADAPT_CTRL, 1);
     end
     wait_closures(1);
+    // eight samples an update can leave a lane without offsets: more updates until each has some
+    for (int extra = 0; extra < 6 && !every_lane_offset(); extra++) wait_closures(1);
     config_write(A_ADAPT_SAMPLES, 32'hFFFF);
     wait_no_update();
     want_offsets();
@@ -2115,9 +2123,21 @@ module gondel_map_tb;
       item.in_reset = 0;
       mon_force.push_back(item);
     end
+    // the queue waits as well: the FIFO stays full until the scan ends and the unit drains it
+    mon_hold_until = NEVER;
     while (mon_force.size() > 0) @(tick);
     cycles(8);
     fifo_blocked = 0;
+    begin
+      longint strobe_before;
+      longint limit;
+      strobe_before = last_strobe;
+      limit = cyc + 5000;
+      while (last_strobe == strobe_before && cyc < limit) @(tick);
+      if (cyc >= limit) fail("bench: no strobe after the update scan that held the full FIFO");
+    end
+    cycles(60);
+    mon_hold_until = cyc;
     blocked_until = cyc + 800;
   endtask
 
@@ -2467,9 +2487,26 @@ module gondel_map_tb;
 
     // restart, the clear pass empties the entries again
     wr(A_ADAPT_SAMPLES, 64);
+    // no sample is sent while the cleared entries are read, so that none races a read
+    mon_hold_until = NEVER;
     wr(A_ADAPT_CTRL, 1);
     check_error_entries(0, 15);
+    mon_hold_until = cyc;
     wait_closures(adapt_updates);
+    // Samples strobed before a push carry the old codes, so a level can step once past its
+    // target or draw no sample in an update; up to six more updates bring every level in.
+    for (int extra = 0; extra < 6; extra++) begin
+      bit near;
+      near = 1;
+      for (int l = 0; l < 4; l++)
+        for (int v = 0; v < 8; v++) begin
+          int value;
+          value = int'($signed(offsets[l][8*v +: 8]));
+          if (value > target[v] + step || value < target[v] - step) near = 0;
+        end
+      if (near) break;
+      wait_closures(1);
+    end
 
     // convergence, no further update, then the offsets against the targets
     config_write(A_ADAPT_SAMPLES, 32'hFFFF);
