@@ -26,6 +26,7 @@ if {[worst_slack -max] >= 0 && $hold >= 0} {
         file mtime $folder/$level.$kind [clock seconds]
     }
     file copy -force $reports/route.txt $reports/eco.txt
+    file copy -force $reports/route_setup.rpt $reports/eco_setup.rpt
     if {[file exists $reports/route_clocks.txt]} { file copy -force $reports/route_clocks.txt $reports/eco_clocks.txt }
     exit
 }

@@ -26,6 +26,7 @@ if {$overflow > 0} { stage_fail "global route leaves an overflow of $overflow" }
 tree_constraints {estimate_parasitics -global_routing}
 report_corners groute
 report_stage groute
+report_paths groute
 
 # A miss of over 5% of the period at global route points back at placement or the tree, which
 # repair here would only cover up. It is judged before the input hold is tightened for repair.
@@ -35,11 +36,14 @@ set hold [worst_slack -min]
 if {$setup < -0.05 * $period || $hold < -0.02 * $period} {
     stage_fail [format "timing far off at global route: setup %.1f ps, hold %.1f ps" $setup $hold]
 }
+# Setup is repaired here only where it fails. A setup repair ahead of detailed routing resizes
+# every cell, met paths too, which at the top raised the slack 75 ps over the clock tree's
+# prediction and swapped 900 cells to faster threshold voltages.
 tighten_input_hold
 set repaired [expr {$setup < 0 || [worst_slack -min] < 0}]
 if {$repaired} {
     global_route -start_incremental
-    repair_timing -setup
+    if {$setup < 0} { repair_timing -setup }
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
