@@ -43,4 +43,6 @@ early: $(NETLIST)
 -include flow/layout.mk
 -include flow/backend.mk
 include flow/checks.mk
+include flow/targets.mk
+-include flow/rc_correlation.mk
 -include tests/checks.mk

@@ -18,7 +18,7 @@ check-floorplan-selftest: $(BUILD)/$(LEVEL)/$(CHECK_STAGE)/$(LEVEL).odb $(TECH_D
 # Every step runs even after one has failed, so that one report shows all of them. A sign-off
 # step passes only on exit 0 with PARTIAL as its verdict, which is the best that --only and
 # --early can give, or OPEN, where every miss stands in signoff/pending.
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR = $(BUILD)/ci
 CI_CORES = 12
 

@@ -1,0 +1,122 @@
+# own checks of the targets that sign-off does not judge
+TARGETS_ENV = LEVEL=$(LEVEL) PARTITIONS="$(PARTITIONS_$(LEVEL))" BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl
+SIGNOFF_REPORTS = $(BUILD)/signoff/map_lane/report.json $(BUILD)/signoff/gondel_map/report.json
+
+.PHONY: check-targets check-targets-selftest stage-margins stage-margins-selftest ir-sum ir-sum-selftest
+
+check-targets: $(BUILD)/$(LEVEL)/eco/$(LEVEL).odb
+	@mkdir -p $(BUILD)/$(LEVEL)/targets
+	$(TARGETS_ENV) $(PNR) -exit -no_init flow/check_targets.tcl > $(BUILD)/$(LEVEL)/targets/targets.log 2>&1; \
+	    status=$$?; grep -E '(PASS|FAIL)$$|^    |^targets of|^ERROR' $(BUILD)/$(LEVEL)/targets/targets.log; exit $$status
+
+# a third of the cells on SLVT, weak clock buffers and, at the top, a partition moved
+check-targets-selftest: $(BUILD)/$(LEVEL)/eco/$(LEVEL).odb
+	@mkdir -p $(BUILD)/$(LEVEL)/targets_bad
+	$(TARGETS_ENV) $(PNR) -exit -no_init flow/check_targets_bad.tcl > $(BUILD)/$(LEVEL)/targets_bad/make.log 2>&1
+	$(TARGETS_ENV) CHECK_STAGE=targets_bad CHECK_DIR=$(BUILD)/$(LEVEL)/targets_bad \
+	    $(PNR) -exit -no_init flow/check_targets.tcl > $(BUILD)/$(LEVEL)/targets_bad/targets.log 2>&1; \
+	    status=$$?; grep -E 'FAIL$$' $(BUILD)/$(LEVEL)/targets_bad/targets.log; \
+	    grep -q '^slvt_share .*FAIL$$' $(BUILD)/$(LEVEL)/targets_bad/targets.log && \
+	    grep -Eq '^(insertion|skew)_.*FAIL$$' $(BUILD)/$(LEVEL)/targets_bad/targets.log && \
+	    { [ -z "$(PARTITIONS_$(LEVEL))" ] || grep -q '^channels .*FAIL$$' $(BUILD)/$(LEVEL)/targets_bad/targets.log; } && \
+	    [ $$status -ne 0 ] && echo "targets self-test: the bad database fails as it must" || \
+	    { echo "targets self-test: the bad database was not caught"; exit 1; }
+
+stage-margins:
+	python3 flow/stage_margins.py $(LEVEL)
+
+# the routed slacks 60 ps below their real value
+stage-margins-selftest:
+	@rm -rf $(BUILD)/$(LEVEL)/stage_margins_selftest && mkdir -p $(BUILD)/$(LEVEL)/stage_margins_selftest
+	cp $(BUILD)/$(LEVEL)/reports/*_setup.rpt $(BUILD)/$(LEVEL)/stage_margins_selftest/
+	for stage in route eco; do \
+	    file=$(BUILD)/$(LEVEL)/stage_margins_selftest/$${stage}_setup.rpt; \
+	    [ ! -f $$file ] || awk '/slack \((MET|VIOLATED)\)/ { sub(/-?[0-9]+\.[0-9]+/, sprintf("%.1f", $$1 - 60)) } { print }' \
+	        $$file > $$file.bad && mv $$file.bad $$file; done
+	python3 flow/stage_margins.py $(LEVEL) --reports $(BUILD)/$(LEVEL)/stage_margins_selftest \
+	    > $(BUILD)/$(LEVEL)/stage_margins_selftest/table.txt; status=$$?; \
+	    cat $(BUILD)/$(LEVEL)/stage_margins_selftest/table.txt; \
+	    if [ $$status -ne 0 ] && grep -Eq '^\S+ .*  FAIL$$' $(BUILD)/$(LEVEL)/stage_margins_selftest/table.txt; then \
+	    echo "stage margins self-test: the shifted slacks fail as they must"; \
+	    else echo "stage margins self-test: the shifted slacks were not caught"; exit 1; fi
+
+ir-sum:
+	python3 flow/ir_sum.py $(SIGNOFF_REPORTS)
+
+# each level's VDD drop raised to 1.6%
+ir-sum-selftest:
+	@mkdir -p $(BUILD)/ir_sum_selftest
+	for level in map_lane gondel_map; do \
+	    python3 -c 'import json, re, sys; report = json.load(open(sys.argv[1])); \
+	        items = report["checks"]["ir"]["items"]; \
+	        [item.update(text=re.sub(r"^[0-9.]+ %", "1.6 %", item["text"])) for item in items if item["name"] == "drop/VDD"]; \
+	        json.dump(report, open(sys.argv[2], "w"))' \
+	        $(BUILD)/signoff/$$level/report.json $(BUILD)/ir_sum_selftest/$$level.json || exit 1; done
+	python3 flow/ir_sum.py $(BUILD)/ir_sum_selftest/map_lane.json $(BUILD)/ir_sum_selftest/gondel_map.json \
+	    > $(BUILD)/ir_sum_selftest/sum.txt; status=$$?; cat $(BUILD)/ir_sum_selftest/sum.txt; \
+	    if [ $$status -ne 0 ] && grep -q '^VDD .*FAIL$$' $(BUILD)/ir_sum_selftest/sum.txt; then \
+	    echo "ir sum self-test: the raised drop fails as it must"; \
+	    else echo "ir sum self-test: the raised drop was not caught"; exit 1; fi
+
+# flat timing across the hierarchy, one corner a session
+FLAT_CORNERS = SS FF
+FLAT_INPUTS = $(BUILD)/gondel_map/final/final.def $(BUILD)/map_lane/final/final.def \
+    $(foreach corner,$(FLAT_CORNERS),$(BUILD)/gondel_map/views/gondel_map_$(call lowercase,$(corner)).lib \
+    $(BUILD)/map_lane/views/map_lane_$(call lowercase,$(corner)).lib)
+.PHONY: flat-timing flat-timing-selftest
+
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(BUILD)/gondel_map/flat
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	    CORNER=$$corner BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl $(PNR) -exit -no_init flow/flat_timing.tcl \
+	        > $(BUILD)/gondel_map/flat/flat_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(flat timing|all setup|all hold|ERROR)' $(BUILD)/gondel_map/flat/flat_$$corner.log; done; exit $$status
+
+# the partition's parasitics given for the top
+flat-timing-selftest: $(FLAT_INPUTS)
+	@mkdir -p $(BUILD)/gondel_map/flat_selftest
+	@if CORNER=SS BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_DIR=$(BUILD)/gondel_map/flat_selftest \
+	    TOP_SPEF=$(BUILD)/map_lane/views/map_lane_ss.spef $(PNR) -exit -no_init flow/flat_timing.tcl \
+	    > $(BUILD)/gondel_map/flat_selftest/flat.log 2>&1; then \
+	    echo "flat timing self-test: the wrong parasitics were taken"; exit 1; fi
+	@grep '^ERROR' $(BUILD)/gondel_map/flat_selftest/flat.log
+	@echo "flat timing self-test: the wrong parasitics fail as they must"
+
+# whole sign-off
+# Every level is rebuilt as far as its inputs changed, to GDS with the ECO stage, and signed
+# off at its own level before the top. The project's own checks and their self-tests follow.
+# Each step runs even after one has failed, and the summary lists all of them.
+SIGNOFF_CORES = 12
+OWN_DIR = $(BUILD)/own_checks
+.PHONY: signoff own-checks
+
+define own_step
+start=$$(date +%s); { $(2); } > $(OWN_DIR)/$(1).log 2>&1; status=$$?; \
+    grep -v '^\[INFO' $(OWN_DIR)/$(1).log | tail -25; \
+    if [ $$status -eq 0 ]; then result=passed; else result=failed; fi; \
+    echo "$(1) $$result $$(( $$(date +%s) - start ))" >> $(OWN_DIR)/steps.txt; echo "own: $(1) $$result"
+endef
+
+signoff:
+	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR) && : > $(OWN_DIR)/steps.txt
+	@$(call own_step,build_map_lane,$(MAKE) --no-print-directory final views LEVEL=map_lane)
+	@$(call own_step,signoff_map_lane,signoff run signoff/map_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/map_lane)
+	@$(call own_step,build_gondel_map,$(MAKE) --no-print-directory final views LEVEL=gondel_map)
+	@$(call own_step,signoff_gondel_map,signoff run signoff/gondel_map.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map)
+	@$(MAKE) --no-print-directory own-checks OWN_KEEP=1
+
+own-checks:
+	@[ -n "$(OWN_KEEP)" ] || { rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR) && : > $(OWN_DIR)/steps.txt; }
+	@$(call own_step,scan_shift_map_lane,$(MAKE) --no-print-directory scan-shift scan-shift-selftest LEVEL=map_lane SCAN_STAGE=eco)
+	@$(call own_step,scan_shift_gondel_map,$(MAKE) --no-print-directory scan-shift scan-shift-selftest LEVEL=gondel_map SCAN_STAGE=eco SCAN_PARTITION_STAGE=eco)
+	@$(call own_step,reset_x,$(MAKE) --no-print-directory reset-x reset-x-selftest)
+	@$(call own_step,flat_timing,$(MAKE) --no-print-directory flat-timing flat-timing-selftest)
+	@$(call own_step,targets_map_lane,$(MAKE) --no-print-directory check-targets check-targets-selftest LEVEL=map_lane)
+	@$(call own_step,targets_gondel_map,$(MAKE) --no-print-directory check-targets check-targets-selftest LEVEL=gondel_map)
+	@$(call own_step,stage_margins_map_lane,$(MAKE) --no-print-directory stage-margins stage-margins-selftest LEVEL=map_lane)
+	@$(call own_step,stage_margins_gondel_map,$(MAKE) --no-print-directory stage-margins stage-margins-selftest LEVEL=gondel_map)
+	@$(call own_step,rc_correlation,$(MAKE) --no-print-directory rc-correlation rc-correlation-selftest LEVEL=map_lane)
+	@$(call own_step,ir_sum,$(MAKE) --no-print-directory ir-sum ir-sum-selftest)
+	@$(call own_step,floorplan_map_lane,$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest LEVEL=map_lane CHECK_STAGE=eco)
+	@awk '{ if ($$2 == "passed") passed++; else { failed++; names = names " " $$1 } } \
+	    END { printf "%d passed, %d failed%s\n", passed, failed, failed ? ":" names : ""; exit failed > 0 }' $(OWN_DIR)/steps.txt
