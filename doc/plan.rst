@@ -152,6 +152,24 @@ joined to the partitions' M6 supply pins through M7 vias outside the reserved
 bands. The static drop is analysed from bump sites on M9, at most 40 um apart
 on each rail, with the feed spread over the straps under each bump.
 
+Outline
+-------
+
+The outline is fixed at RTL freeze from the measured areas of the frozen RTL.
+The partition's core holds its synthesized cells, the scan flip-flop swap, a
+tenth more for repair and the clock tree, the taps and the eight SRAMs at 53%.
+The top's outline follows from four partitions, three channels of 6 um, the
+side strips and the south strip, which holds the top's cells and its two SRAMs
+at 53%. The floorplan scripts derive these sizes and the sign-off goals hold
+the dies to them.
+
+==============  ====================  ====================  ==========================
+level           core (um)             die (um)              planned area
+==============  ====================  ====================  ==========================
+``map_lane``    108.864 x 84.240      111.024 x 86.400      4,858 um2 of 9,171 um2
+``gondel_map``  119.664 x 416.880     121.824 x 419.280     south strip 53.0% planned
+==============  ====================  ====================  ==========================
+
 Clocks and resets
 -----------------
 
@@ -178,6 +196,22 @@ partition's timing model. The top's own registers, its SRAMs and the
 coincide with ``clk`` at the registers and the host input hold and DAC output
 setup at the top see no offset. The target is derived at SS and FF from the
 measured partition latency once the partition's clock tree is built.
+
+The clock targets below are judged on the routed levels by the project's own
+script, at SS and FF. Skew is the spread of the arrivals at a clock's
+registers. At the top the mean arrival of the ``clk`` and ``axi_clk``
+registers must lie within 15 ps of the insertion target, half the setup
+uncertainty, so that the port budgets and the 2:1 handover lose no more than
+the uncertainty already covers.
+
+==============  ===========================  ====================  ==============
+level           clock                        mean insertion        skew
+==============  ===========================  ====================  ==============
+``map_lane``    ``clk``                      at most 250 ps SS,    at most 100 ps
+                                             170 ps FF
+``gondel_map``  ``clk``, ``axi_clk``         target +/- 15 ps      at most 40 ps
+``gondel_map``  ``mon_clk``                  free                  at most 40 ps
+==============  ===========================  ====================  ==============
 
 The three resets are asynchronous at the pins. Assertion and release both
 pass a three-stage synchronizer of plain flip-flops in the reset's own domain,

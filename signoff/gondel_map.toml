@@ -109,3 +109,14 @@ output_ns = [0.0, 0.9]
 name = "scan_*"
 input_ns = [0.0, 0.20]
 output_ns = [0.0, 0.20]
+
+# outline at RTL freeze (doc/plan.rst, Outline)
+[[goal]]
+figure = "die_width_um"
+min = 121.82
+max = 121.83
+
+[[goal]]
+figure = "die_height_um"
+min = 419.27
+max = 419.29

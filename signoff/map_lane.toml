@@ -60,3 +60,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement, and scan_out is 0 in the RTL"
+
+# outline at RTL freeze (doc/plan.rst, Outline)
+[[goal]]
+figure = "die_width_um"
+min = 111.02
+max = 111.03
+
+[[goal]]
+figure = "die_height_um"
+min = 86.39
+max = 86.41
