@@ -12,9 +12,10 @@ the top-level testbench), assertion or flow check that covers it.
 id  failing case                                severity  fix                                         covered by
 ==  ==========================================  ========  ==========================================  ==========================================
 R1  A core reset with the lane disabled          high      Stripe gates held open in reset. Flags,     ``reset_core`` (every lane disabled);
-    reaches no stripe flop because the gates               ``dac_valid``, DAC codes, state copies and  RTL assertion that the state copies are
-    are closed, so ``dac_valid`` and the state             stage control are reset synchronously.      equal; four-state reset run
-    copies keep power-up values.                           SRAM reads are off in reset.                (``make reset-x``, variant ``closed``)
+    reaches no stripe flop because the gates               ``dac_valid``, DAC codes, state copies      RTL assertion that the state copies are
+    are closed, so ``dac_valid`` and the state             and stage control are reset                 equal; four-state reset run
+    copies keep power-up values.                           synchronously. SRAM reads are off in        (``make reset-x``, variant ``closed``)
+                                                           reset.
 R2  A lane disabled in traffic closes its        high      ``host_ready`` falls first and the          ``enable``
     gates with beats inside, and codebook                  pipeline drains before the gates close.
     access to gated SRAMs silently fails.                  The SRAMs have their own gate.
@@ -34,13 +35,13 @@ R6  The strobe names no symbol, so the          high      The strobe carries lan
 R7  Error sums are never cleared, and           high      The scan clears each entry it reads, and a  ``adapt`` (gate-level runs start from
     power-up SRAM contents enter the first                 clear pass runs after core reset and on     random SRAM contents)
     sums.                                                  each enable of adaptation.
-R8  The drop split of 1.0% in the partition     high      Split 0.5% in the partition and 2.5% at     drop analysis at both levels and the sum
-    and 2.0% at the top fails at the top with              the top. Bumps at most 40 um apart on       per rail (not run yet)
-    the stated bump pitch.                                 each rail, feed spread under each bump.
+R8  The drop split of 1.0% in the partition     high      Split 0.5% in the partition and 2.5% at     drop analysis of the sign-off run at both
+    and 2.0% at the top fails at the top with              the top. Bumps at most 40 um apart on       levels and their sum per rail
+    the stated bump pitch.                                 each rail, feed spread under each bump.     (``make ir-sum``, run signoff-01)
 R9  The top's own ``clk`` sinks have no         high      One insertion target for every ``clk``      flat timing across the hierarchy at SS
-    insertion target, so host inputs miss                  sink at the top, equal to the arrival at    and FF (not built yet)
-    hold at FF or ``axi_clk`` arrives early                the partition registers. The ``axi_clk``
-    at the 2:1 handover.                                   tree is built to the same insertion.
+    insertion target, so host inputs miss                  sink at the top, equal to the arrival at    and FF (``make flat-timing``); insertion
+    hold at FF or ``axi_clk`` arrives early                the partition registers. The ``axi_clk``    and skew items of ``make check-targets``
+    at the 2:1 handover.                                   tree is built to the same insertion.        (run signoff-01)
 S1  Codebook SRAMs rotated by 90 degrees        high      SRAMs upright in two rows of four, only     floorplan check of macro orientation in
     turn their fins and gates across those of              R0, MX, MY and R180. Stripes, outline and   the flow
     every other device, which a FinFET process             top stack derived again.

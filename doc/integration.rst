@@ -9,17 +9,17 @@ inside those views and needs no handling at chip level.
 Views
 -----
 
-=================  ==========================================  =================================
-view               file                                        notes
-=================  ==========================================  =================================
-layout             ``build/gondel_map/final/final.gds``        cells kept as instances
-abstract           ``build/gondel_map/views/gondel_map.lef``   reserved M7 bands left free
-timing             ``build/gondel_map/views/gondel_map_*.lib``  one file per corner, SS, TT, FF
-netlist            ``build/gondel_map/views/gondel_map.v``     with ``map_lane`` as a block
-parasitics         ``build/gondel_map/views/gondel_map_*.spef`` one file per corner
-constraints        ``constraints/gondel_map.func.sdc``,        by mode
+=================  ============================================  ===============================
+view               file                                          notes
+=================  ============================================  ===============================
+layout             ``build/gondel_map/final/final.gds``          cells kept as instances
+abstract           ``build/gondel_map/views/gondel_map.lef``     reserved M7 bands left free
+timing             ``build/gondel_map/views/gondel_map_*.lib``   one file per corner, SS, TT, FF
+netlist            ``build/gondel_map/views/gondel_map.v``       with ``map_lane`` as a block
+parasitics         ``build/gondel_map/views/gondel_map_*.spef``  one file per corner
+constraints        ``constraints/gondel_map.func.sdc``,          by mode
                    ``constraints/gondel_map.shift.sdc``
-=================  ==========================================  =================================
+=================  ============================================  ===============================
 
 The timing views are written from the constraints without port driving cells,
 each corner in a session of its own. The SRAM models are typical only and
