@@ -15,4 +15,7 @@ place-01               gondel_map   dplace      +64    0      n/a    n/a       n
 bench-01               gondel_map   bench       n/a    n/a    n/a    n/a       n/a    n/a     :doc:`bench-01`
 route-01               map_lane     ECO         +118   0      +12    0         4      2,110   :doc:`route-01`
 route-02               gondel_map   route       +94    0      +9     0         0      2,937   :doc:`route-02`
+bench-02               gondel_map   bench       n/a    n/a    n/a    n/a       n/a    n/a     :doc:`bench-02`
+signoff-01             map_lane     sign-off    +120   0      +8     0         0      2,028   :doc:`signoff-01`
+signoff-01             gondel_map   ECO         +28    0      +9     0         0      n/a     :doc:`signoff-01`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
