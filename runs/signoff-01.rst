@@ -68,3 +68,22 @@ The top's routed setup slack is now +28.2 ps in the router, against +93.6 ps
 before, because the setup repair at global route no longer resizes every
 cell. Hold was unchanged (+27.4 ps SS, +8.5 ps FF), and the top now uses no
 SLVT cell (5.6% before).
+
+Top
+---
+
+The top's whole run (``signoff run signoff/gondel_map.toml --record``, at
+commit 4427e6b) ended OPEN with 28 checks passed::
+
+    PASS  gatesim      24 of 24 items passed, 1192 s
+    PASS  mutants      2 of 2 items passed, 1424 s
+    PASS  ir           2 of 2 items passed, 1285 s
+    PASS  drc          3 of 3 items passed, 1329 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN gondel_map (not signed off): 28 passed; open: levels
+
+Setup is +54.7 ps at SS, hold +26.6 ps at SS and +8.2 ps at FF, and clock
+slew 59.9 ps against 60 ps. The drop is 1.68% on VDD and 1.26% on VSS, with
+125.7 mW of power from the workload, so the sum with the partition is 1.97%
+and 1.59% per rail (``make ir-sum``), under 3%. The earlier run read 0.66%
+on VDD, and the rise was not examined.
