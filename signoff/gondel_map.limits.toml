@@ -68,4 +68,9 @@ load_ff = 10
 
 [[goal]]
 figure = "bench_lane_bits_per_cycle"   # from the workload run's 'FIGURE lane_bits_per_cycle' line
-min = 154                              # 22 bits per 8 symbol lanes at the smallest accepted LANES (56)
+min = 176                              # 22 bits per 8 symbol lanes at LANES = 64, as built
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 121.824 x 419.280 um = 51,078 um2
+min = 50310                    # +/- 1.5%, following the partition's outline
+max = 51845

@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 111.024 x 86.400 um = 9,592 um2 at 53% utilization
+min = 9450                     # +/- 1.5%, so the aspect can change for a channel between SRAM rows
+max = 9735
