@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements with concrete cases, recomputing its budgets, and keeping only
 faults that could be shown. A second reading of the plan later added the cases
-S1 to S6. Each fault below was fixed in the plan or the specification before
-the RTL was written. The last column names the testbench run (``+test=`` of
+S1 to S6. Each of these was fixed in the plan or the specification before
+the RTL was written. S7 was found after RTL freeze and changed the RTL, for
+the reason recorded in ``runs/rtl-01.rst``. The last column names the testbench run (``+test=`` of
 the top-level testbench), assertion or flow check that covers it.
 
 ==  ==========================================  ========  ==========================================  ==========================================
@@ -65,4 +66,9 @@ S5  The lane keeps adapted codes after the      medium    Turning adaptation off
 S6  Stale pipeline data enters the precoder     high      Every beat carries a live flag. The state   ``enable``, ``traffic``; gate-level runs
     state when a lane is enabled, shifting                 is 0 for the first live beat and advances   from random start states
     every later level by a constant.                       only on live beats.
+S7  The 8-bit tag wraps after 256 strobes. At  medium    Strobing waits while the tag that the next  ``tag_reuse`` (longest time-out, lost
+    a long time-out with a lost sample, a tag              strobe would take is outstanding. The       samples, shortest interval)
+    is issued again while still outstanding,               monitor's latency is bounded in the
+    and one sample retires both strobes against            specification.
+    the newer context.
 ==  ==========================================  ========  ==========================================  ==========================================

@@ -366,7 +366,8 @@ pass also runs after every core reset, and ``ADAPT_STATUS[4]`` is 1 while it
 runs.
 
 **Strobes.** While adaptation is enabled, no clear pass or update is running,
-fewer than 8 tags are outstanding and at least one lane is live, a strobe is
+fewer than 8 tags are outstanding, the tag that the strobe would take is not
+outstanding and at least one lane is live, a strobe is
 issued once ``ADAPT_INTERVAL`` cycles have passed since the previous strobe
 (or since strobing became possible). The optical lane is chosen round-robin
 among live lanes, starting after the lane of the previous strobe (lane 0
@@ -400,6 +401,17 @@ outstanding ``ADAPT_TIMEOUT`` cycles after its strobe is retired and counted
 in ``TIMEOUT_COUNT``. The time-out in force at the strobe applies. When a
 sample and the time-out of one tag fall in the same cycle, the sample is
 taken.
+
+**Tag reuse.** The tag counter wraps after 256 strobes. With a long time-out
+and a lost sample a tag can still be outstanding when the counter comes round
+to it. Strobing then waits, as if it were not possible, until that tag has
+retired by its sample or its time-out, so no two outstanding strobes ever
+share a tag and a sample always names one context. A sample that returns after
+its tag has timed out is stale and is dropped, unless the tag has been issued
+again in the meantime. That takes at least 256 strobes, which is at least
+256 × 8 = 2,048 cycles at the shortest interval. The monitor's latency must
+therefore stay below ``ADAPT_TIMEOUT`` cycles and below 256 times the
+interval in force.
 
 **Update.** After ``ADAPT_SAMPLES`` accumulated samples, counted from the last
 clear pass or update scan, strobing stops and the unit waits until no tag is

@@ -66,6 +66,7 @@ module adapt_ctrl
   logic        strobe_allowed;
   logic [3:0]  outstanding;
   logic [7:0]  next_tag;
+  logic [7:0]  probe_tag;
   logic        strobe_pending;
   logic        strobe_issue;
   logic        context_valid;
@@ -73,6 +74,7 @@ module adapt_ctrl
   logic [21:0] context_data;
   logic        context_taken;
   logic        check_hit;
+  logic        tag_busy;
   logic [3:0]  timed_out;
   logic [16:0] timeout_sum;
   logic        hold;
@@ -163,6 +165,7 @@ module adapt_ctrl
     .rst_n            (rst_n),
     .allowed          (strobe_allowed),
     .outstanding      (outstanding),
+    .tag_busy         (tag_busy),
     .live             (live),
     .interval         (interval),
     .tap_level        (tap_level),
@@ -174,6 +177,7 @@ module adapt_ctrl
     .mon_strobe_lane  (mon_strobe_lane),
     .mon_strobe_symbol(mon_strobe_symbol),
     .next_tag         (next_tag),
+    .probe_tag        (probe_tag),
     .pending          (strobe_pending),
     .issue            (strobe_issue),
     .context_valid    (context_valid),
@@ -189,6 +193,8 @@ module adapt_ctrl
     .next_tag (next_tag),
     .check_tag(sample_tag),
     .check_hit(check_hit),
+    .probe_tag(probe_tag),
+    .probe_busy(tag_busy),
     .retire   (accept),
     .timeout  (timeout),
     .count    (outstanding),

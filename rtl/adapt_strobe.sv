@@ -5,6 +5,7 @@ module adapt_strobe
   input  logic            rst_n,
   input  logic            allowed,
   input  logic [3:0]      outstanding,
+  input  logic            tag_busy,
   input  logic [3:0]      live,
   input  logic [15:0]     interval,
   input  logic [3:0][2:0] tap_level,
@@ -16,6 +17,7 @@ module adapt_strobe
   output logic [1:0]      mon_strobe_lane,
   output logic [5:0]      mon_strobe_symbol,
   output logic [7:0]      next_tag,
+  output logic [7:0]      probe_tag,
   output logic            pending,
   output logic            issue,
   output logic            context_valid,
@@ -59,8 +61,11 @@ module adapt_strobe
 
   assign remaining_held = remaining == 16'd0 ? 16'd0 : remaining - 16'd1;
 
+  // the tag that a decision in this cycle would take
+  assign probe_tag = issue ? next_tag + 8'd1 : next_tag;
+
   // the strobe in flight holds one of the eight tags
-  assign possible = allowed && live != 4'd0 && ({1'b0, outstanding} + {4'd0, pending}) < 5'd8;
+  assign possible = allowed && live != 4'd0 && !tag_busy && ({1'b0, outstanding} + {4'd0, pending}) < 5'd8;
   assign decide = possible && remaining == 16'd0 && (!pending || step == 3'd7);
   assign issue = pending && step == 3'd7 && allowed;
 

@@ -5,6 +5,8 @@ module adapt_tags (
   input  logic [7:0]  next_tag,
   input  logic [7:0]  check_tag,
   output logic        check_hit,
+  input  logic [7:0]  probe_tag,
+  output logic        probe_busy,
   input  logic        retire,
   input  logic [15:0] timeout,
   output logic [3:0]  count,
@@ -28,6 +30,14 @@ module adapt_tags (
   end
 
   assign check_hit = |hit;
+
+  // A tag is issued again only once its slot has retired, so that no two strobes share a tag.
+  always_comb begin
+    probe_busy = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      probe_busy |= valid[s] && slot_tag[s] == probe_tag;
+    end
+  end
 
   always_comb begin
     free_slot = 3'd0;
