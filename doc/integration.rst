@@ -3,70 +3,208 @@ Integration notes
 
 The chip places ``gondel_map`` twice, once per group of four optical lanes.
 Each copy is a hard macro with its own GDS, abstract and timing views, built
-by ``make`` from this repository. The partition ``map_lane`` is already
-inside those views and needs no handling at chip level.
+by ``make`` from this repository. The four ``map_lane`` partitions are inside
+those views and need no handling at chip level. Figures below name the run
+record in ``runs/`` that gave them, and the commit where the record states
+one.
 
 Views
 -----
 
-=================  ============================================  ===============================
+=================  ============================================  ====================================
 view               file                                          notes
-=================  ============================================  ===============================
-layout             ``build/gondel_map/final/final.gds``          cells kept as instances
+=================  ============================================  ====================================
+layout             ``build/gondel_map/final/final.gds``          SRAMs as empty cells
 abstract           ``build/gondel_map/views/gondel_map.lef``     reserved M7 bands left free
-timing             ``build/gondel_map/views/gondel_map_*.lib``   one file per corner, SS, TT, FF
-netlist            ``build/gondel_map/views/gondel_map.v``       with ``map_lane`` as a block
+timing             ``build/gondel_map/views/gondel_map_*.lib``   one file per corner (SS, TT, FF)
+netlist            ``build/gondel_map/views/gondel_map.v``       ``map_lane`` as a block
 parasitics         ``build/gondel_map/views/gondel_map_*.spef``  one file per corner
 constraints        ``constraints/gondel_map.func.sdc``,          by mode
                    ``constraints/gondel_map.shift.sdc``
-=================  ============================================  ===============================
+=================  ============================================  ====================================
 
-The timing views are written from the constraints without port driving cells,
-each corner in a session of its own. The SRAM models are typical only and
-carry a 10% derate, so every figure that depends on them is an estimate.
+The kit has no layout for the SRAMs, only their abstracts and typical timing
+views. The GDS therefore holds the 32 ``fakeram7_256x32`` and the 2
+``fakeram_256x64`` instances as empty cells, which the chip must fill with
+SRAM layouts that match those abstracts. Port pins are drawn on the pin
+datatype and on the metal.
+
+Outline and pins
+----------------
+
+The die is 121.824 um wide and 419.280 um tall, 51,078 um2 in run signoff-01
+(commit 4427e6b). Its partitions are 111.024 um by 86.400 um, 9,592 um2 in
+run signoff-01 (commit 252d5e6).
+
+===============================================  ======  ========  ===================================
+ports                                            edge    layer     position
+===============================================  ======  ========  ===================================
+``host_valid``, ``host_data``, ``host_ready``    west    M4, M6    level with the partition pin that
+                                                                   each one meets, lane 0 at the north
+``dac_code``, ``dac_valid``                      east    M4, M6    level with the partition pins,
+                                                                   lane 0 and symbol lane 0 at the
+                                                                   north
+``clk``                                          south   M5        centre of the edge, 60.912 um from
+                                                                   the west corner
+every other signal                               south   M5        spread along the edge
+``VDD``, ``VSS``                                 top     M9        straps over the whole block
+===============================================  ======  ========  ===================================
+
+Each 10.5 um stripe of a partition has its 22 host bits 0.48 um apart and its
+64 DAC bits 0.16 um apart, alternating between M4 and M6, and the top's pins
+repeat them on the same tracks.
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7 and its supply on M1 to M9. The
+abstract obstructs each of these layers over the whole outline, except the
+reserved M7 bands. Those bands are 2 um wide at a 6 um pitch, from x = 6k to
+6k + 2 um measured from the west edge of the die (k = 0 to 20), the last one
+cut at the east edge. They hold no wire or via of the block and carry the
+other block's lane-to-driver buses. No other chip wire may cross the block.
+
+Power
+-----
+
+The supply pins are the M9 straps, 1.6 um wide and vertical, with VDD and VSS
+alternating 4 um apart, so each rail repeats every 8 um. M8 carries
+horizontal straps of 1.6 um at a 10 um pitch per rail beneath them, and both
+layers belong to the block's grid. Supply must enter at bumps placed on the
+M9 straps.
+
+The drop analysis assumes, on each rail, pads of 16 um on a 40 um square
+pitch. VDD pads are centred at x = 20.912, 60.912 and 100.912 um and
+y = 19.775 + 40j um (j = 0 to 9), and each VSS pad lies 4 um east and 20 um
+north of a VDD pad. Each pad covers two whole M9 straps of its rail and feeds
+each at four points 4 um apart. The 240 feed points of each rail are listed
+under ``[power]`` in ``signoff/gondel_map.toml``, as the top's floorplan
+places them. The chip's bumps must be at least this dense over the block and
+sit on the same straps, or the analysed drop does not hold.
 
 Clocks
 ------
 
-``axi_clk`` must come from ``clk`` divided by two in the chip's clock unit,
-with every rising edge of ``axi_clk`` aligned to a rising edge of ``clk`` at
-the block's pins. The register paths between the two are timed as synchronous,
-and no synchronizer is present. ``mon_clk`` comes from the monitor ADC and is
-asynchronous. Inside the block, every ``clk`` and ``axi_clk`` sink is clocked
-at one insertion delay, which the timing views carry as the latency of the
-clock pins. The chip's clock tree must balance the block's clock pins to each
-other, not to the block's registers.
+==========  ==========  =====================================================
+clock       frequency   source
+==========  ==========  =====================================================
+clk         1.0 GHz     chip clock unit
+axi_clk     500 MHz     ``clk`` divided by two in the chip's clock unit
+mon_clk     200 MHz     monitor ADC, asynchronous to both
+==========  ==========  =====================================================
 
-Resets and test
----------------
+Every rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``
+at the block's pins. The constraints create ``axi_clk`` on its pin with the
+same origin as ``clk``, and the paths between the two are timed as
+synchronous, with no synchronizer. An offset between the two pins therefore
+adds to the skew across the 2:1 handover. The smallest handover slacks in
+flat timing were +32.0 ps (hold from ``axi_clk`` to ``clk``) and +44.4 ps
+(hold from ``clk`` to ``axi_clk``) at FF, and +130.2 ps (setup from
+``axi_clk`` to ``clk``) at SS (run route-02). No limit for the offset has been
+set.
 
-The three resets are asynchronous, active low, and must be held for at least
-32 ``clk`` cycles (``rst_n``), 8 ``axi_clk`` cycles (``axi_rst_n``) and 8
-``mon_clk`` cycles (``mon_rst_n``) with every clock running. What each reset
+Inside the block every ``clk`` and ``axi_clk`` register is clocked at one
+insertion target, the mean arrival at the partitions' registers. The timing
+views carry it as the latency of the clock pins, so the chip's tree must
+balance the block's clock pins, not its registers.
+
+=====================================  ===============  ===============  ==============
+figure                                 SS               FF               run
+=====================================  ===============  ===============  ==============
+insertion target, ``clk`` pin to the   375.9 ps         230.8 ps         route-02
+partitions' registers (estimate)
+top registers against the target,      +13.9 ps         -5.9 ps          signoff-01,
+``clk`` (estimate)                                                       252d5e6
+top registers against the target,      +4.8 ps          -12.5 ps         signoff-01,
+``axi_clk`` (estimate)                                                   252d5e6
+=====================================  ===============  ===============  ==============
+
+The target is the arrival at each partition's clock pin plus the latency in
+the partition's timing model, so it is an estimate. Every input, clock pins
+included, was timed with a ``BUFx2_ASAP7_75t_R`` driver.
+
+Resets
+------
+
+The three resets are asynchronous and active low. Every clock must run while
+a reset is asserted, and each reset must stay low for at least:
+
+=============  =====================
+reset          minimum low time
+=============  =====================
+``rst_n``      32 ``clk`` cycles
+``axi_rst_n``  8 ``axi_clk`` cycles
+``mon_rst_n``  8 ``mon_clk`` cycles
+=============  =====================
+
+Each reset pin feeds only three-stage synchronizers, and the block bounds the
+path from the pin to the first stage to one ``clk`` period. What each reset
 does alone is specified in :doc:`interface`.
 
-The block has 40 scan chains, 32 inside the partitions and 8 at the top, with
-``scan_mode`` and ``scan_en`` as test controls. In shift mode every clock runs
-at 100 MHz. ``scan_mode`` must be 0 in functional operation, because it
-bypasses the reset synchronizers.
+Scan
+----
 
-Floorplan and routing
----------------------
+The block has 40 scan chains, with ``scan_mode`` and ``scan_en`` as test
+controls. Both must be 0 in functional operation, because ``scan_mode``
+bypasses the reset synchronizers. In shift mode every clock runs at 100 MHz,
+and the tester must hold the resets inactive while the chains shift. Every
+chain inverts its data at each flip-flop, because the scan flip-flops have an
+inverted output only.
 
-Host data enters on the west edge, DAC codes leave on the east edge in lane
-order from the north, and every other pin is on the south edge. The block
-routes on M1 to M7 and leaves vertical M7 bands 2 um wide at a 6 um pitch free
-for the other block's lane-to-driver buses. M8 and M9 carry the block's power
-straps. The drop inside the block was analysed from bump sites on M9 at most
-40 um apart on each rail, and the chip's bumps must be at least that dense over
-the block for the analysed drop to hold.
+=======================  ===========================  ============  ==================
+ports                    chains                       clock         flip-flops
+=======================  ===========================  ============  ==================
+``scan_in[8l+c]``,       chain c of lane l (stripe    ``clk``       258 to 398 a chain
+``scan_out[8l+c]``       c), l = 0 to 3, c = 0 to 7                 (run place-01)
+bits 32 to 39            top, shared between the      ``clk``,      not recorded
+                         clocks by flip-flop count    ``axi_clk``,
+                                                      ``mon_clk``
+=======================  ===========================  ============  ==================
 
-Port timing
------------
+Each chain holds the flip-flops of one clock. The stitch stage prints the
+clock and length of each top chain in its log
+(``build/gondel_map/stitch/stitch.log``). The top's scan inputs and outputs
+have a budget of 200 ps on their chain's clock, counted from the mean clock
+arrival at the port registers.
 
-Port budgets count from the mean clock arrival at the block's port
-registers. Inputs from the host must arrive within 450 ps, the AXI4-Lite
-inputs within 900 ps and the monitor samples within 2.0 ns of their clock.
-The DAC codes leave within 500 ps, the strobe within 450 ps and the AXI4-Lite
-outputs within 900 ps. Every port was timed with a ``BUFx2_ASAP7_75t_R``
-driver and a 10 fF load.
+Timing model
+------------
+
+The timing views are extracted models of the routed block, with these limits:
+
+* Only the functional mode is modelled. Shift mode is timed from
+  ``constraints/gondel_map.shift.sdc`` on the netlist and parasitics.
+* The port driving cells are left out of the arcs. The port budgets of
+  :doc:`plan` assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
+* One set of extraction rules serves every corner, so the parasitics are the
+  same in the three views.
+* The top's view is built on the partition's timing model, not its netlist.
+  Flat timing with the netlists and parasitics of both levels is the check
+  across the levels (run signoff-01).
+* The SRAM models are typical only and carry a 10% derate at every corner, so
+  every path through an SRAM is an estimate in every view.
+* Timing was repaired and signed off at SS and FF only. The TT view is
+  written but not checked.
+* Two timers read different slacks on the nets that cross a partition edge
+  (run route-02), which was not settled.
+
+Results
+-------
+
+=============================  ==============================  ====================
+figure                         value                           run, commit
+=============================  ==============================  ====================
+setup at SS (estimate)         +54.7 ps                        signoff-01, 4427e6b
+hold (estimate)                +26.6 ps SS, +8.2 ps FF         signoff-01, 4427e6b
+flat timing, setup             +28.2 ps SS, +296.2 ps FF       signoff-01, 252d5e6
+flat timing, hold              +27.4 ps SS, +7.9 ps FF         signoff-01, 252d5e6
+clock slew                     59.9 ps (limit 60 ps)           signoff-01, 4427e6b
+power, workload (estimate)     125.7 mW                        signoff-01, 4427e6b
+static drop, top (estimate)    1.68% VDD, 1.26% VSS            signoff-01, 4427e6b
+static drop, both levels       1.97% VDD, 1.59% VSS            signoff-01, 4427e6b
+(estimate)
+=============================  ==============================  ====================
+
+The top's setup and hold rest on the partition's timing model, and power and
+drop on the typical-only SRAM models, so all of them are estimates. Flat
+timing takes the SRAMs from the same models.
