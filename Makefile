@@ -42,6 +42,7 @@ early: $(NETLIST)
 
 -include flow/layout.mk
 -include flow/backend.mk
+-include flow/views.mk
 include flow/checks.mk
 include flow/targets.mk
 -include flow/rc_correlation.mk
