@@ -11,17 +11,26 @@ one.
 Views
 -----
 
-=================  ============================================  ====================================
-view               file                                          notes
-=================  ============================================  ====================================
-layout             ``build/gondel_map/final/final.gds``          SRAMs as empty cells
-abstract           ``build/gondel_map/views/gondel_map.lef``     reserved M7 bands left free
-timing             ``build/gondel_map/views/gondel_map_*.lib``   one file per corner (SS, TT, FF)
-netlist            ``build/gondel_map/views/gondel_map.v``       ``map_lane`` as a block
-parasitics         ``build/gondel_map/views/gondel_map_*.spef``  one file per corner
-constraints        ``constraints/gondel_map.func.sdc``,          by mode
-                   ``constraints/gondel_map.shift.sdc``
-=================  ============================================  ====================================
+``make views`` copies the hand-off files of both levels to
+``build/views/LEVEL/``, with a ``README.rst`` that states the commit they
+were copied at. For the top:
+
+==================================  =====================================================
+file                                content
+==================================  =====================================================
+``gondel_map.gds``                  layout, with the partitions and library cells merged
+``gondel_map.lef``                  abstract, reserved M7 bands left free
+``gondel_map_*.lib``                timing model of each corner (``ss``, ``tt``, ``ff``)
+``gondel_map_*.spef``               parasitics of each corner
+``gondel_map.v``                    routed netlist, ``map_lane`` as a block
+``gondel_map.func.routed.sdc``      functional constraints as resolved on the routed
+                                    layout, with the reference registers of the port
+                                    budgets named
+``constraints/``                    constraints of the functional and shift modes
+==================================  =====================================================
+
+The mode constraints read the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``), which the chip's timing run needs as well.
 
 The kit has no layout for the SRAMs, only their abstracts and typical timing
 views. The GDS therefore holds the 32 ``fakeram7_256x32`` and the 2
@@ -174,6 +183,8 @@ The timing views are extracted models of the routed block, with these limits:
 
 * Only the functional mode is modelled. Shift mode is timed from
   ``constraints/gondel_map.shift.sdc`` on the netlist and parasitics.
+* The delay arcs carry no on-chip variation, so the chip's timing run must
+  apply the 5% derate to them. The check arcs include it.
 * The port driving cells are left out of the arcs. The port budgets of
   :doc:`plan` assume a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load.
 * One set of extraction rules serves every corner, so the parasitics are the
@@ -187,6 +198,9 @@ The timing views are extracted models of the routed block, with these limits:
   written but not checked.
 * Two timers read different slacks on the nets that cross a partition edge
   (run route-02), which was not settled.
+* ``make model-check`` compares each model with its routed netlist at SS and
+  FF and allows 10 ps in any slack or clock latency. No run record gives its
+  result yet.
 
 Results
 -------
