@@ -34,13 +34,18 @@ set host_bits [expr {[llength [lsearch -all $port_names host_data*]] / $groups}]
 set dac_bits [expr {[llength [lsearch -all $port_names dac_code*]] / $groups}]
 
 # height
-# Two rows of SRAMs, 0.048 um apart so that both stay on the M4 pin grid.
+# Two rows of SRAMs with a routing channel between them. Each SRAM obstructs all of M4, and
+# wide M4 needs 0.072 um to any other metal, so rows 0.048 um apart left a spacing marker
+# under every SRAM pair. The channel holds both halos (2 x 0.54 um), so that no row of cells
+# fits in it and the pins next to it are reached on M4 like the rest, and is a whole number
+# of M4 pin pitches (23 x 0.048 um), so that both rows stay on the pin grid.
 set tap_master [$db findMaster $tech_tap_cell]
 set site [$tap_master getSite]
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 set pin_grid 0.048
-set sram_gap $pin_grid
+set halo 0.54
+set sram_gap [expr {ceil(2 * $halo / $pin_grid) * $pin_grid}]
 set rows [expr {int([snap [expr {2 * $sram_height + $sram_gap + $pin_grid}] $row_height] / $row_height + 0.5)}]
 set core_height [expr {$rows * $row_height}]
 set stripe 10.5
@@ -115,7 +120,6 @@ proc sram_group {sram} {
 # In each facing pair an MY copy turns its pins east to an R0 copy across a shared channel,
 # where the read data is captured. West of them lies a strip for the host input registers,
 # one scan flop a host port at half density.
-set halo 0.54
 set channel 4.0
 set input_flop [um2 [$db findMaster SDFHx1_ASAP7_75t_L]]
 set strip [expr {[llength [lsearch -all $port_names host_*]] * $input_flop / 0.5 / $core_height}]
