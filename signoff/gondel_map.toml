@@ -21,8 +21,8 @@ lib = { slow = "build/map_lane/views/map_lane_ss.lib", typical = "build/map_lane
 
 # bump feed points on the M9 straps, as the top's floorplan places them
 [power]
-sources.VDD = [["M9", 16.912, 13.775], ["M9", 16.912, 17.775], ["M9", 16.912, 21.775], ["M9", 16.912, 25.775], ["M9", 24.912, 13.775], ["M9", 24.912, 17.775], ["M9", 24.912, 21.775], ["M9", 24.912, 25.775], ["M9", 16.912, 53.775], ["M9", 16.912, 57.775], ["M9", 16.912, 61.775], ["M9", 16.912, 65.775], ["M9", 24.912, 53.775], ["M9", 24.912, 57.775], ["M9", 24.912, 61.775], ["M9", 24.912, 65.775], ["M9", 16.912, 93.775], ["M9", 16.912, 97.775], ["M9", 16.912, 101.775], ["M9", 16.912, 105.775], ["M9", 24.912, 93.775], ["M9", 24.912, 97.775], ["M9", 24.912, 101.775], ["M9", 24.912, 105.775], ["M9", 16.912, 133.775], ["M9", 16.912, 137.775], ["M9", 16.912, 141.775], ["M9", 16.912, 145.775], ["M9", 24.912, 133.775], ["M9", 24.912, 137.775], ["M9", 24.912, 141.775], ["M9", 24.912, 145.775], ["M9", 16.912, 173.775], ["M9", 16.912, 177.775], ["M9", 16.912, 181.775], ["M9", 16.912, 185.775], ["M9", 24.912, 173.775], ["M9", 24.912, 177.775], ["M9", 24.912, 181.775], ["M9", 24.912, 185.775], ["M9", 16.912, 213.775], ["M9", 16.912, 217.775], ["M9", 16.912, 221.775], ["M9", 16.912, 225.775], ["M9", 24.912, 213.775], ["M9", 24.912, 217.775], ["M9", 24.912, 221.775], ["M9", 24.912, 225.775], ["M9", 16.912, 253.775], ["M9", 16.912, 257.775], ["M9", 16.912, 261.775], ["M9", 16.912, 265.775], ["M9", 24.912, 253.775], ["M9", 24.912, 257.775], ["M9", 24.912, 261.775], ["M9", 24.912, 265.775], ["M9", 16.912, 293.775], ["M9", 16.912, 297.775], ["M9", 16.912, 301.775], ["M9", 16.912, 305.775], ["M9", 24.912, 293.775], ["M9", 24.912, 297.775], ["M9", 24.912, 301.775], ["M9", 24.912, 305.775], ["M9", 16.912, 333.775], ["M9", 16.912, 337.775], ["M9", 16.912, 341.775], ["M9", 16.912, 345.775], ["M9", 24.912, 333.775], ["M9", 24.912, 337.775], ["M9", 24.912, 341.775], ["M9", 24.912, 345.775], ["M9", 16.912, 373.775], ["M9", 16.912, 377.775], ["M9", 16.912, 381.775], ["M9", 16.912, 385.775], ["M9", 24.912, 373.775], ["M9", 24.912, 377.775], ["M9", 24.912, 381.775], ["M9", 24.912, 385.775], ["M9", 56.912, 13.775], ["M9", 56.912, 17.775], ["M9", 56.912, 21.775], ["M9", 56.912, 25.775], ["M9", 64.912, 13.775], ["M9", 64.912, 17.775], ["M9", 64.912, 21.775], ["M9", 64.912, 25.775], ["M9", 56.912, 53.775], ["M9", 56.912, 57.775], ["M9", 56.912, 61.775], ["M9", 56.912, 65.775], ["M9", 64.912, 53.775], ["M9", 64.912, 57.775], ["M9", 64.912, 61.775], ["M9", 64.912, 65.775], ["M9", 56.912, 93.775], ["M9", 56.912, 97.775], ["M9", 56.912, 101.775], ["M9", 56.912, 105.775], ["M9", 64.912, 93.775], ["M9", 64.912, 97.775], ["M9", 64.912, 101.775], ["M9", 64.912, 105.775], ["M9", 56.912, 133.775], ["M9", 56.912, 137.775], ["M9", 56.912, 141.775], ["M9", 56.912, 145.775], ["M9", 64.912, 133.775], ["M9", 64.912, 137.775], ["M9", 64.912, 141.775], ["M9", 64.912, 145.775], ["M9", 56.912, 173.775], ["M9", 56.912, 177.775], ["M9", 56.912, 181.775], ["M9", 56.912, 185.775], ["M9", 64.912, 173.775], ["M9", 64.912, 177.775], ["M9", 64.912, 181.775], ["M9", 64.912, 185.775], ["M9", 56.912, 213.775], ["M9", 56.912, 217.775], ["M9", 56.912, 221.775], ["M9", 56.912, 225.775], ["M9", 64.912, 213.775], ["M9", 64.912, 217.775], ["M9", 64.912, 221.775], ["M9", 64.912, 225.775], ["M9", 56.912, 253.775], ["M9", 56.912, 257.775], ["M9", 56.912, 261.775], ["M9", 56.912, 265.775], ["M9", 64.912, 253.775], ["M9", 64.912, 257.775], ["M9", 64.912, 261.775], ["M9", 64.912, 265.775], ["M9", 56.912, 293.775], ["M9", 56.912, 297.775], ["M9", 56.912, 301.775], ["M9", 56.912, 305.775], ["M9", 64.912, 293.775], ["M9", 64.912, 297.775], ["M9", 64.912, 301.775], ["M9", 64.912, 305.775], ["M9", 56.912, 333.775], ["M9", 56.912, 337.775], ["M9", 56.912, 341.775], ["M9", 56.912, 345.775], ["M9", 64.912, 333.775], ["M9", 64.912, 337.775], ["M9", 64.912, 341.775], ["M9", 64.912, 345.775], ["M9", 56.912, 373.775], ["M9", 56.912, 377.775], ["M9", 56.912, 381.775], ["M9", 56.912, 385.775], ["M9", 64.912, 373.775], ["M9", 64.912, 377.775], ["M9", 64.912, 381.775], ["M9", 64.912, 385.775], ["M9", 96.912, 13.775], ["M9", 96.912, 17.775], ["M9", 96.912, 21.775], ["M9", 96.912, 25.775], ["M9", 104.912, 13.775], ["M9", 104.912, 17.775], ["M9", 104.912, 21.775], ["M9", 104.912, 25.775], ["M9", 96.912, 53.775], ["M9", 96.912, 57.775], ["M9", 96.912, 61.775], ["M9", 96.912, 65.775], ["M9", 104.912, 53.775], ["M9", 104.912, 57.775], ["M9", 104.912, 61.775], ["M9", 104.912, 65.775], ["M9", 96.912, 93.775], ["M9", 96.912, 97.775], ["M9", 96.912, 101.775], ["M9", 96.912, 105.775], ["M9", 104.912, 93.775], ["M9", 104.912, 97.775], ["M9", 104.912, 101.775], ["M9", 104.912, 105.775], ["M9", 96.912, 133.775], ["M9", 96.912, 137.775], ["M9", 96.912, 141.775], ["M9", 96.912, 145.775], ["M9", 104.912, 133.775], ["M9", 104.912, 137.775], ["M9", 104.912, 141.775], ["M9", 104.912, 145.775], ["M9", 96.912, 173.775], ["M9", 96.912, 177.775], ["M9", 96.912, 181.775], ["M9", 96.912, 185.775], ["M9", 104.912, 173.775], ["M9", 104.912, 177.775], ["M9", 104.912, 181.775], ["M9", 104.912, 185.775], ["M9", 96.912, 213.775], ["M9", 96.912, 217.775], ["M9", 96.912, 221.775], ["M9", 96.912, 225.775], ["M9", 104.912, 213.775], ["M9", 104.912, 217.775], ["M9", 104.912, 221.775], ["M9", 104.912, 225.775], ["M9", 96.912, 253.775], ["M9", 96.912, 257.775], ["M9", 96.912, 261.775], ["M9", 96.912, 265.775], ["M9", 104.912, 253.775], ["M9", 104.912, 257.775], ["M9", 104.912, 261.775], ["M9", 104.912, 265.775], ["M9", 96.912, 293.775], ["M9", 96.912, 297.775], ["M9", 96.912, 301.775], ["M9", 96.912, 305.775], ["M9", 104.912, 293.775], ["M9", 104.912, 297.775], ["M9", 104.912, 301.775], ["M9", 104.912, 305.775], ["M9", 96.912, 333.775], ["M9", 96.912, 337.775], ["M9", 96.912, 341.775], ["M9", 96.912, 345.775], ["M9", 104.912, 333.775], ["M9", 104.912, 337.775], ["M9", 104.912, 341.775], ["M9", 104.912, 345.775], ["M9", 96.912, 373.775], ["M9", 96.912, 377.775], ["M9", 96.912, 381.775], ["M9", 96.912, 385.775], ["M9", 104.912, 373.775], ["M9", 104.912, 377.775], ["M9", 104.912, 381.775], ["M9", 104.912, 385.775]]
-sources.VSS = [["M9", 20.912, 33.775], ["M9", 20.912, 37.775], ["M9", 20.912, 41.775], ["M9", 20.912, 45.775], ["M9", 28.912, 33.775], ["M9", 28.912, 37.775], ["M9", 28.912, 41.775], ["M9", 28.912, 45.775], ["M9", 20.912, 73.775], ["M9", 20.912, 77.775], ["M9", 20.912, 81.775], ["M9", 20.912, 85.775], ["M9", 28.912, 73.775], ["M9", 28.912, 77.775], ["M9", 28.912, 81.775], ["M9", 28.912, 85.775], ["M9", 20.912, 113.775], ["M9", 20.912, 117.775], ["M9", 20.912, 121.775], ["M9", 20.912, 125.775], ["M9", 28.912, 113.775], ["M9", 28.912, 117.775], ["M9", 28.912, 121.775], ["M9", 28.912, 125.775], ["M9", 20.912, 153.775], ["M9", 20.912, 157.775], ["M9", 20.912, 161.775], ["M9", 20.912, 165.775], ["M9", 28.912, 153.775], ["M9", 28.912, 157.775], ["M9", 28.912, 161.775], ["M9", 28.912, 165.775], ["M9", 20.912, 193.775], ["M9", 20.912, 197.775], ["M9", 20.912, 201.775], ["M9", 20.912, 205.775], ["M9", 28.912, 193.775], ["M9", 28.912, 197.775], ["M9", 28.912, 201.775], ["M9", 28.912, 205.775], ["M9", 20.912, 233.775], ["M9", 20.912, 237.775], ["M9", 20.912, 241.775], ["M9", 20.912, 245.775], ["M9", 28.912, 233.775], ["M9", 28.912, 237.775], ["M9", 28.912, 241.775], ["M9", 28.912, 245.775], ["M9", 20.912, 273.775], ["M9", 20.912, 277.775], ["M9", 20.912, 281.775], ["M9", 20.912, 285.775], ["M9", 28.912, 273.775], ["M9", 28.912, 277.775], ["M9", 28.912, 281.775], ["M9", 28.912, 285.775], ["M9", 20.912, 313.775], ["M9", 20.912, 317.775], ["M9", 20.912, 321.775], ["M9", 20.912, 325.775], ["M9", 28.912, 313.775], ["M9", 28.912, 317.775], ["M9", 28.912, 321.775], ["M9", 28.912, 325.775], ["M9", 20.912, 353.775], ["M9", 20.912, 357.775], ["M9", 20.912, 361.775], ["M9", 20.912, 365.775], ["M9", 28.912, 353.775], ["M9", 28.912, 357.775], ["M9", 28.912, 361.775], ["M9", 28.912, 365.775], ["M9", 20.912, 393.775], ["M9", 20.912, 397.775], ["M9", 20.912, 401.775], ["M9", 20.912, 405.775], ["M9", 28.912, 393.775], ["M9", 28.912, 397.775], ["M9", 28.912, 401.775], ["M9", 28.912, 405.775], ["M9", 60.912, 33.775], ["M9", 60.912, 37.775], ["M9", 60.912, 41.775], ["M9", 60.912, 45.775], ["M9", 68.912, 33.775], ["M9", 68.912, 37.775], ["M9", 68.912, 41.775], ["M9", 68.912, 45.775], ["M9", 60.912, 73.775], ["M9", 60.912, 77.775], ["M9", 60.912, 81.775], ["M9", 60.912, 85.775], ["M9", 68.912, 73.775], ["M9", 68.912, 77.775], ["M9", 68.912, 81.775], ["M9", 68.912, 85.775], ["M9", 60.912, 113.775], ["M9", 60.912, 117.775], ["M9", 60.912, 121.775], ["M9", 60.912, 125.775], ["M9", 68.912, 113.775], ["M9", 68.912, 117.775], ["M9", 68.912, 121.775], ["M9", 68.912, 125.775], ["M9", 60.912, 153.775], ["M9", 60.912, 157.775], ["M9", 60.912, 161.775], ["M9", 60.912, 165.775], ["M9", 68.912, 153.775], ["M9", 68.912, 157.775], ["M9", 68.912, 161.775], ["M9", 68.912, 165.775], ["M9", 60.912, 193.775], ["M9", 60.912, 197.775], ["M9", 60.912, 201.775], ["M9", 60.912, 205.775], ["M9", 68.912, 193.775], ["M9", 68.912, 197.775], ["M9", 68.912, 201.775], ["M9", 68.912, 205.775], ["M9", 60.912, 233.775], ["M9", 60.912, 237.775], ["M9", 60.912, 241.775], ["M9", 60.912, 245.775], ["M9", 68.912, 233.775], ["M9", 68.912, 237.775], ["M9", 68.912, 241.775], ["M9", 68.912, 245.775], ["M9", 60.912, 273.775], ["M9", 60.912, 277.775], ["M9", 60.912, 281.775], ["M9", 60.912, 285.775], ["M9", 68.912, 273.775], ["M9", 68.912, 277.775], ["M9", 68.912, 281.775], ["M9", 68.912, 285.775], ["M9", 60.912, 313.775], ["M9", 60.912, 317.775], ["M9", 60.912, 321.775], ["M9", 60.912, 325.775], ["M9", 68.912, 313.775], ["M9", 68.912, 317.775], ["M9", 68.912, 321.775], ["M9", 68.912, 325.775], ["M9", 60.912, 353.775], ["M9", 60.912, 357.775], ["M9", 60.912, 361.775], ["M9", 60.912, 365.775], ["M9", 68.912, 353.775], ["M9", 68.912, 357.775], ["M9", 68.912, 361.775], ["M9", 68.912, 365.775], ["M9", 60.912, 393.775], ["M9", 60.912, 397.775], ["M9", 60.912, 401.775], ["M9", 60.912, 405.775], ["M9", 68.912, 393.775], ["M9", 68.912, 397.775], ["M9", 68.912, 401.775], ["M9", 68.912, 405.775], ["M9", 100.912, 33.775], ["M9", 100.912, 37.775], ["M9", 100.912, 41.775], ["M9", 100.912, 45.775], ["M9", 108.912, 33.775], ["M9", 108.912, 37.775], ["M9", 108.912, 41.775], ["M9", 108.912, 45.775], ["M9", 100.912, 73.775], ["M9", 100.912, 77.775], ["M9", 100.912, 81.775], ["M9", 100.912, 85.775], ["M9", 108.912, 73.775], ["M9", 108.912, 77.775], ["M9", 108.912, 81.775], ["M9", 108.912, 85.775], ["M9", 100.912, 113.775], ["M9", 100.912, 117.775], ["M9", 100.912, 121.775], ["M9", 100.912, 125.775], ["M9", 108.912, 113.775], ["M9", 108.912, 117.775], ["M9", 108.912, 121.775], ["M9", 108.912, 125.775], ["M9", 100.912, 153.775], ["M9", 100.912, 157.775], ["M9", 100.912, 161.775], ["M9", 100.912, 165.775], ["M9", 108.912, 153.775], ["M9", 108.912, 157.775], ["M9", 108.912, 161.775], ["M9", 108.912, 165.775], ["M9", 100.912, 193.775], ["M9", 100.912, 197.775], ["M9", 100.912, 201.775], ["M9", 100.912, 205.775], ["M9", 108.912, 193.775], ["M9", 108.912, 197.775], ["M9", 108.912, 201.775], ["M9", 108.912, 205.775], ["M9", 100.912, 233.775], ["M9", 100.912, 237.775], ["M9", 100.912, 241.775], ["M9", 100.912, 245.775], ["M9", 108.912, 233.775], ["M9", 108.912, 237.775], ["M9", 108.912, 241.775], ["M9", 108.912, 245.775], ["M9", 100.912, 273.775], ["M9", 100.912, 277.775], ["M9", 100.912, 281.775], ["M9", 100.912, 285.775], ["M9", 108.912, 273.775], ["M9", 108.912, 277.775], ["M9", 108.912, 281.775], ["M9", 108.912, 285.775], ["M9", 100.912, 313.775], ["M9", 100.912, 317.775], ["M9", 100.912, 321.775], ["M9", 100.912, 325.775], ["M9", 108.912, 313.775], ["M9", 108.912, 317.775], ["M9", 108.912, 321.775], ["M9", 108.912, 325.775], ["M9", 100.912, 353.775], ["M9", 100.912, 357.775], ["M9", 100.912, 361.775], ["M9", 100.912, 365.775], ["M9", 108.912, 353.775], ["M9", 108.912, 357.775], ["M9", 108.912, 361.775], ["M9", 108.912, 365.775], ["M9", 100.912, 393.775], ["M9", 100.912, 397.775], ["M9", 100.912, 401.775], ["M9", 100.912, 405.775], ["M9", 108.912, 393.775], ["M9", 108.912, 397.775], ["M9", 108.912, 401.775], ["M9", 108.912, 405.775]]
+sources.VDD = [["M9", 16.264, 16.205], ["M9", 16.264, 20.205], ["M9", 16.264, 24.205], ["M9", 16.264, 28.205], ["M9", 24.264, 16.205], ["M9", 24.264, 20.205], ["M9", 24.264, 24.205], ["M9", 24.264, 28.205], ["M9", 16.264, 56.205], ["M9", 16.264, 60.205], ["M9", 16.264, 64.205], ["M9", 16.264, 68.205], ["M9", 24.264, 56.205], ["M9", 24.264, 60.205], ["M9", 24.264, 64.205], ["M9", 24.264, 68.205], ["M9", 16.264, 96.205], ["M9", 16.264, 100.205], ["M9", 16.264, 104.205], ["M9", 16.264, 108.205], ["M9", 24.264, 96.205], ["M9", 24.264, 100.205], ["M9", 24.264, 104.205], ["M9", 24.264, 108.205], ["M9", 16.264, 136.205], ["M9", 16.264, 140.205], ["M9", 16.264, 144.205], ["M9", 16.264, 148.205], ["M9", 24.264, 136.205], ["M9", 24.264, 140.205], ["M9", 24.264, 144.205], ["M9", 24.264, 148.205], ["M9", 16.264, 176.205], ["M9", 16.264, 180.205], ["M9", 16.264, 184.205], ["M9", 16.264, 188.205], ["M9", 24.264, 176.205], ["M9", 24.264, 180.205], ["M9", 24.264, 184.205], ["M9", 24.264, 188.205], ["M9", 16.264, 216.205], ["M9", 16.264, 220.205], ["M9", 16.264, 224.205], ["M9", 16.264, 228.205], ["M9", 24.264, 216.205], ["M9", 24.264, 220.205], ["M9", 24.264, 224.205], ["M9", 24.264, 228.205], ["M9", 16.264, 256.205], ["M9", 16.264, 260.205], ["M9", 16.264, 264.205], ["M9", 16.264, 268.205], ["M9", 24.264, 256.205], ["M9", 24.264, 260.205], ["M9", 24.264, 264.205], ["M9", 24.264, 268.205], ["M9", 16.264, 296.205], ["M9", 16.264, 300.205], ["M9", 16.264, 304.205], ["M9", 16.264, 308.205], ["M9", 24.264, 296.205], ["M9", 24.264, 300.205], ["M9", 24.264, 304.205], ["M9", 24.264, 308.205], ["M9", 16.264, 336.205], ["M9", 16.264, 340.205], ["M9", 16.264, 344.205], ["M9", 16.264, 348.205], ["M9", 24.264, 336.205], ["M9", 24.264, 340.205], ["M9", 24.264, 344.205], ["M9", 24.264, 348.205], ["M9", 16.264, 376.205], ["M9", 16.264, 380.205], ["M9", 16.264, 384.205], ["M9", 16.264, 388.205], ["M9", 24.264, 376.205], ["M9", 24.264, 380.205], ["M9", 24.264, 384.205], ["M9", 24.264, 388.205], ["M9", 56.264, 16.205], ["M9", 56.264, 20.205], ["M9", 56.264, 24.205], ["M9", 56.264, 28.205], ["M9", 64.264, 16.205], ["M9", 64.264, 20.205], ["M9", 64.264, 24.205], ["M9", 64.264, 28.205], ["M9", 56.264, 56.205], ["M9", 56.264, 60.205], ["M9", 56.264, 64.205], ["M9", 56.264, 68.205], ["M9", 64.264, 56.205], ["M9", 64.264, 60.205], ["M9", 64.264, 64.205], ["M9", 64.264, 68.205], ["M9", 56.264, 96.205], ["M9", 56.264, 100.205], ["M9", 56.264, 104.205], ["M9", 56.264, 108.205], ["M9", 64.264, 96.205], ["M9", 64.264, 100.205], ["M9", 64.264, 104.205], ["M9", 64.264, 108.205], ["M9", 56.264, 136.205], ["M9", 56.264, 140.205], ["M9", 56.264, 144.205], ["M9", 56.264, 148.205], ["M9", 64.264, 136.205], ["M9", 64.264, 140.205], ["M9", 64.264, 144.205], ["M9", 64.264, 148.205], ["M9", 56.264, 176.205], ["M9", 56.264, 180.205], ["M9", 56.264, 184.205], ["M9", 56.264, 188.205], ["M9", 64.264, 176.205], ["M9", 64.264, 180.205], ["M9", 64.264, 184.205], ["M9", 64.264, 188.205], ["M9", 56.264, 216.205], ["M9", 56.264, 220.205], ["M9", 56.264, 224.205], ["M9", 56.264, 228.205], ["M9", 64.264, 216.205], ["M9", 64.264, 220.205], ["M9", 64.264, 224.205], ["M9", 64.264, 228.205], ["M9", 56.264, 256.205], ["M9", 56.264, 260.205], ["M9", 56.264, 264.205], ["M9", 56.264, 268.205], ["M9", 64.264, 256.205], ["M9", 64.264, 260.205], ["M9", 64.264, 264.205], ["M9", 64.264, 268.205], ["M9", 56.264, 296.205], ["M9", 56.264, 300.205], ["M9", 56.264, 304.205], ["M9", 56.264, 308.205], ["M9", 64.264, 296.205], ["M9", 64.264, 300.205], ["M9", 64.264, 304.205], ["M9", 64.264, 308.205], ["M9", 56.264, 336.205], ["M9", 56.264, 340.205], ["M9", 56.264, 344.205], ["M9", 56.264, 348.205], ["M9", 64.264, 336.205], ["M9", 64.264, 340.205], ["M9", 64.264, 344.205], ["M9", 64.264, 348.205], ["M9", 56.264, 376.205], ["M9", 56.264, 380.205], ["M9", 56.264, 384.205], ["M9", 56.264, 388.205], ["M9", 64.264, 376.205], ["M9", 64.264, 380.205], ["M9", 64.264, 384.205], ["M9", 64.264, 388.205], ["M9", 96.264, 16.205], ["M9", 96.264, 20.205], ["M9", 96.264, 24.205], ["M9", 96.264, 28.205], ["M9", 104.264, 16.205], ["M9", 104.264, 20.205], ["M9", 104.264, 24.205], ["M9", 104.264, 28.205], ["M9", 96.264, 56.205], ["M9", 96.264, 60.205], ["M9", 96.264, 64.205], ["M9", 96.264, 68.205], ["M9", 104.264, 56.205], ["M9", 104.264, 60.205], ["M9", 104.264, 64.205], ["M9", 104.264, 68.205], ["M9", 96.264, 96.205], ["M9", 96.264, 100.205], ["M9", 96.264, 104.205], ["M9", 96.264, 108.205], ["M9", 104.264, 96.205], ["M9", 104.264, 100.205], ["M9", 104.264, 104.205], ["M9", 104.264, 108.205], ["M9", 96.264, 136.205], ["M9", 96.264, 140.205], ["M9", 96.264, 144.205], ["M9", 96.264, 148.205], ["M9", 104.264, 136.205], ["M9", 104.264, 140.205], ["M9", 104.264, 144.205], ["M9", 104.264, 148.205], ["M9", 96.264, 176.205], ["M9", 96.264, 180.205], ["M9", 96.264, 184.205], ["M9", 96.264, 188.205], ["M9", 104.264, 176.205], ["M9", 104.264, 180.205], ["M9", 104.264, 184.205], ["M9", 104.264, 188.205], ["M9", 96.264, 216.205], ["M9", 96.264, 220.205], ["M9", 96.264, 224.205], ["M9", 96.264, 228.205], ["M9", 104.264, 216.205], ["M9", 104.264, 220.205], ["M9", 104.264, 224.205], ["M9", 104.264, 228.205], ["M9", 96.264, 256.205], ["M9", 96.264, 260.205], ["M9", 96.264, 264.205], ["M9", 96.264, 268.205], ["M9", 104.264, 256.205], ["M9", 104.264, 260.205], ["M9", 104.264, 264.205], ["M9", 104.264, 268.205], ["M9", 96.264, 296.205], ["M9", 96.264, 300.205], ["M9", 96.264, 304.205], ["M9", 96.264, 308.205], ["M9", 104.264, 296.205], ["M9", 104.264, 300.205], ["M9", 104.264, 304.205], ["M9", 104.264, 308.205], ["M9", 96.264, 336.205], ["M9", 96.264, 340.205], ["M9", 96.264, 344.205], ["M9", 96.264, 348.205], ["M9", 104.264, 336.205], ["M9", 104.264, 340.205], ["M9", 104.264, 344.205], ["M9", 104.264, 348.205], ["M9", 96.264, 376.205], ["M9", 96.264, 380.205], ["M9", 96.264, 384.205], ["M9", 96.264, 388.205], ["M9", 104.264, 376.205], ["M9", 104.264, 380.205], ["M9", 104.264, 384.205], ["M9", 104.264, 388.205]]
+sources.VSS = [["M9", 20.264, 36.205], ["M9", 20.264, 40.205], ["M9", 20.264, 44.205], ["M9", 20.264, 48.205], ["M9", 28.264, 36.205], ["M9", 28.264, 40.205], ["M9", 28.264, 44.205], ["M9", 28.264, 48.205], ["M9", 20.264, 76.205], ["M9", 20.264, 80.205], ["M9", 20.264, 84.205], ["M9", 20.264, 88.205], ["M9", 28.264, 76.205], ["M9", 28.264, 80.205], ["M9", 28.264, 84.205], ["M9", 28.264, 88.205], ["M9", 20.264, 116.205], ["M9", 20.264, 120.205], ["M9", 20.264, 124.205], ["M9", 20.264, 128.205], ["M9", 28.264, 116.205], ["M9", 28.264, 120.205], ["M9", 28.264, 124.205], ["M9", 28.264, 128.205], ["M9", 20.264, 156.205], ["M9", 20.264, 160.205], ["M9", 20.264, 164.205], ["M9", 20.264, 168.205], ["M9", 28.264, 156.205], ["M9", 28.264, 160.205], ["M9", 28.264, 164.205], ["M9", 28.264, 168.205], ["M9", 20.264, 196.205], ["M9", 20.264, 200.205], ["M9", 20.264, 204.205], ["M9", 20.264, 208.205], ["M9", 28.264, 196.205], ["M9", 28.264, 200.205], ["M9", 28.264, 204.205], ["M9", 28.264, 208.205], ["M9", 20.264, 236.205], ["M9", 20.264, 240.205], ["M9", 20.264, 244.205], ["M9", 20.264, 248.205], ["M9", 28.264, 236.205], ["M9", 28.264, 240.205], ["M9", 28.264, 244.205], ["M9", 28.264, 248.205], ["M9", 20.264, 276.205], ["M9", 20.264, 280.205], ["M9", 20.264, 284.205], ["M9", 20.264, 288.205], ["M9", 28.264, 276.205], ["M9", 28.264, 280.205], ["M9", 28.264, 284.205], ["M9", 28.264, 288.205], ["M9", 20.264, 316.205], ["M9", 20.264, 320.205], ["M9", 20.264, 324.205], ["M9", 20.264, 328.205], ["M9", 28.264, 316.205], ["M9", 28.264, 320.205], ["M9", 28.264, 324.205], ["M9", 28.264, 328.205], ["M9", 20.264, 356.205], ["M9", 20.264, 360.205], ["M9", 20.264, 364.205], ["M9", 20.264, 368.205], ["M9", 28.264, 356.205], ["M9", 28.264, 360.205], ["M9", 28.264, 364.205], ["M9", 28.264, 368.205], ["M9", 20.264, 396.205], ["M9", 20.264, 400.205], ["M9", 20.264, 404.205], ["M9", 20.264, 408.205], ["M9", 28.264, 396.205], ["M9", 28.264, 400.205], ["M9", 28.264, 404.205], ["M9", 28.264, 408.205], ["M9", 60.264, 36.205], ["M9", 60.264, 40.205], ["M9", 60.264, 44.205], ["M9", 60.264, 48.205], ["M9", 68.264, 36.205], ["M9", 68.264, 40.205], ["M9", 68.264, 44.205], ["M9", 68.264, 48.205], ["M9", 60.264, 76.205], ["M9", 60.264, 80.205], ["M9", 60.264, 84.205], ["M9", 60.264, 88.205], ["M9", 68.264, 76.205], ["M9", 68.264, 80.205], ["M9", 68.264, 84.205], ["M9", 68.264, 88.205], ["M9", 60.264, 116.205], ["M9", 60.264, 120.205], ["M9", 60.264, 124.205], ["M9", 60.264, 128.205], ["M9", 68.264, 116.205], ["M9", 68.264, 120.205], ["M9", 68.264, 124.205], ["M9", 68.264, 128.205], ["M9", 60.264, 156.205], ["M9", 60.264, 160.205], ["M9", 60.264, 164.205], ["M9", 60.264, 168.205], ["M9", 68.264, 156.205], ["M9", 68.264, 160.205], ["M9", 68.264, 164.205], ["M9", 68.264, 168.205], ["M9", 60.264, 196.205], ["M9", 60.264, 200.205], ["M9", 60.264, 204.205], ["M9", 60.264, 208.205], ["M9", 68.264, 196.205], ["M9", 68.264, 200.205], ["M9", 68.264, 204.205], ["M9", 68.264, 208.205], ["M9", 60.264, 236.205], ["M9", 60.264, 240.205], ["M9", 60.264, 244.205], ["M9", 60.264, 248.205], ["M9", 68.264, 236.205], ["M9", 68.264, 240.205], ["M9", 68.264, 244.205], ["M9", 68.264, 248.205], ["M9", 60.264, 276.205], ["M9", 60.264, 280.205], ["M9", 60.264, 284.205], ["M9", 60.264, 288.205], ["M9", 68.264, 276.205], ["M9", 68.264, 280.205], ["M9", 68.264, 284.205], ["M9", 68.264, 288.205], ["M9", 60.264, 316.205], ["M9", 60.264, 320.205], ["M9", 60.264, 324.205], ["M9", 60.264, 328.205], ["M9", 68.264, 316.205], ["M9", 68.264, 320.205], ["M9", 68.264, 324.205], ["M9", 68.264, 328.205], ["M9", 60.264, 356.205], ["M9", 60.264, 360.205], ["M9", 60.264, 364.205], ["M9", 60.264, 368.205], ["M9", 68.264, 356.205], ["M9", 68.264, 360.205], ["M9", 68.264, 364.205], ["M9", 68.264, 368.205], ["M9", 60.264, 396.205], ["M9", 60.264, 400.205], ["M9", 60.264, 404.205], ["M9", 60.264, 408.205], ["M9", 68.264, 396.205], ["M9", 68.264, 400.205], ["M9", 68.264, 404.205], ["M9", 68.264, 408.205], ["M9", 100.264, 36.205], ["M9", 100.264, 40.205], ["M9", 100.264, 44.205], ["M9", 100.264, 48.205], ["M9", 108.264, 36.205], ["M9", 108.264, 40.205], ["M9", 108.264, 44.205], ["M9", 108.264, 48.205], ["M9", 100.264, 76.205], ["M9", 100.264, 80.205], ["M9", 100.264, 84.205], ["M9", 100.264, 88.205], ["M9", 108.264, 76.205], ["M9", 108.264, 80.205], ["M9", 108.264, 84.205], ["M9", 108.264, 88.205], ["M9", 100.264, 116.205], ["M9", 100.264, 120.205], ["M9", 100.264, 124.205], ["M9", 100.264, 128.205], ["M9", 108.264, 116.205], ["M9", 108.264, 120.205], ["M9", 108.264, 124.205], ["M9", 108.264, 128.205], ["M9", 100.264, 156.205], ["M9", 100.264, 160.205], ["M9", 100.264, 164.205], ["M9", 100.264, 168.205], ["M9", 108.264, 156.205], ["M9", 108.264, 160.205], ["M9", 108.264, 164.205], ["M9", 108.264, 168.205], ["M9", 100.264, 196.205], ["M9", 100.264, 200.205], ["M9", 100.264, 204.205], ["M9", 100.264, 208.205], ["M9", 108.264, 196.205], ["M9", 108.264, 200.205], ["M9", 108.264, 204.205], ["M9", 108.264, 208.205], ["M9", 100.264, 236.205], ["M9", 100.264, 240.205], ["M9", 100.264, 244.205], ["M9", 100.264, 248.205], ["M9", 108.264, 236.205], ["M9", 108.264, 240.205], ["M9", 108.264, 244.205], ["M9", 108.264, 248.205], ["M9", 100.264, 276.205], ["M9", 100.264, 280.205], ["M9", 100.264, 284.205], ["M9", 100.264, 288.205], ["M9", 108.264, 276.205], ["M9", 108.264, 280.205], ["M9", 108.264, 284.205], ["M9", 108.264, 288.205], ["M9", 100.264, 316.205], ["M9", 100.264, 320.205], ["M9", 100.264, 324.205], ["M9", 100.264, 328.205], ["M9", 108.264, 316.205], ["M9", 108.264, 320.205], ["M9", 108.264, 324.205], ["M9", 108.264, 328.205], ["M9", 100.264, 356.205], ["M9", 100.264, 360.205], ["M9", 100.264, 364.205], ["M9", 100.264, 368.205], ["M9", 108.264, 356.205], ["M9", 108.264, 360.205], ["M9", 108.264, 364.205], ["M9", 108.264, 368.205], ["M9", 100.264, 396.205], ["M9", 100.264, 400.205], ["M9", 100.264, 404.205], ["M9", 100.264, 408.205], ["M9", 108.264, 396.205], ["M9", 108.264, 400.205], ["M9", 108.264, 404.205], ["M9", 108.264, 408.205]]
 
 [[mode]]
 name = "func"

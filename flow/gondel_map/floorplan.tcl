@@ -147,7 +147,8 @@ set bump_size 16.0
 set m9_width 1.6
 set m9_pitch 8.0
 set columns [expr {max(1, round($die_width / $bump_pitch))}]
-set rows [expr {max(1, round($die_height / $bump_pitch))}]
+# as many rows as fit whole pads on the die, the VSS row half a pitch above the VDD row
+set rows [expr {max(1, int(floor(($die_height - $bump_pitch / 2 - $bump_size) / $bump_pitch)) + 1)}]
 set centre_x [expr {$die_width / 2}]
 set first_vss [expr {$centre_x - $m9_pitch * floor(($centre_x - $core_x0 - $m9_width / 2) / $m9_pitch)}]
 set bumps {}
