@@ -8,8 +8,11 @@ estimate_parasitics -placement
 
 # clock tree
 # The tree is priced on M5, where its trunks run, in place of the platform's estimate of
-# 51 ohm/um. Without a skew limit the builder trades skew for slack.
+# 51 ohm/um. Without a skew limit the builder trades skew for slack. The leaves aim at 40 ps
+# at SS, about 30 ps at TT against the sign-off limit of 60 ps.
 set_wire_rc -clock -layer M5
+set clock_slew_target 40
+set_max_transition $clock_slew_target -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $tech_clock_buffers -root_buf [lindex $tech_clock_buffers end] \
     -max_skew 30
 tree_constraints {estimate_parasitics -placement}

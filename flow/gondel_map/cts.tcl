@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/corners.tcl
 source flow/$level/clocks.tcl
 
 # corners
@@ -183,6 +184,9 @@ proc output_net {name} {
 
 set branch_nets [list [[output_net $free_root] getName]]
 foreach gate $gates { lappend branch_nets [[output_net [file dirname $gate]] getName] }
+# The leaves aim at 40 ps at SS, about 30 ps at TT against the sign-off limit of 60 ps.
+set clock_slew_target 40
+set_max_transition $clock_slew_target -clock_path [all_clocks]
 clock_tree_synthesis -clk_nets [concat $branch_nets axi_clk mon_clk] -buf_list $tech_clock_buffers -max_skew 20
 legalize
 
@@ -215,7 +219,10 @@ proc branch_sinks {net sinks} {
     return $found
 }
 
-# Each SRAM clock pin joins the leaf net of its old branch whose driver stands nearest.
+# Each SRAM clock pin gets a buffer of its own beside it, of the size of the nearest leaf
+# buffer of its old branch and driven from the same net, so that it stands at the registers'
+# depth. Hung on the leaf itself, the 25 fF clock pin of a 256x64 SRAM slowed that leaf's
+# registers to a slew of 63 ps at TT.
 foreach entry $sram_pins {
     lassign $entry term net_name
     set box [$term getBBox]
@@ -232,8 +239,23 @@ foreach entry $sram_pins {
         }
     }
     if {$best eq ""} { stage_fail "no leaf of $net_name for [[$term getInst] getName]" }
+    set leaf_driver ""
+    foreach driver [$best getITerms] {
+        if {[$driver isOutputSignal]} { set leaf_driver [$driver getInst] }
+    }
+    set feed ""
+    foreach input [$leaf_driver getITerms] {
+        if {[$input isInputSignal]} { set feed [$input getNet] }
+    }
     $term connect $best
-    puts [format "%s on %s, driver %.1f um away" [term_name $term] [$best getName] [um $distance]]
+    set buffer [$block findInst [add_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list [term_name $term]] \
+        -location [list [um [$box xCenter]] [um [$box yCenter]]] -buffer_name clk_sram -net_name clk_sram]]
+    foreach input [$buffer getITerms] {
+        if {![$input isInputSignal]} continue
+        $input disconnect
+        $input connect $feed
+    }
+    puts [format "%s on %s beside it, fed by %s" [term_name $term] [$buffer getName] [$feed getName]]
 }
 legalize
 
@@ -471,13 +493,19 @@ if {[worst_slack -max] < 0} {
     repair_timing -setup -sequence vt_swap
     set_dont_use $slvt
 }
-repair_timing -hold
+# Hold is repaired here to the margin and with the tightened input delays of the global-route
+# stage, so that the prediction after the tree already holds the buffers. Repaired only there,
+# two buffers on the core reset path into axi_clk cost 39 ps of setup after the prediction.
+set hold_margin 10
+tighten_input_hold
+repair_timing -hold -hold_margin $hold_margin
 source flow/vt_cap.tcl
 
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} { stage_fail "placement is not legal: $message" }
 global_connect
+tree_constraints
 legalize
 
 check_endpoints
