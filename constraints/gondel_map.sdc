@@ -14,12 +14,18 @@ foreach name {fakeram7_256x32 fakeram_256x64} {
 # sample FIFO crossings
 # mon_clk is asynchronous to clk. The Gray pointers and the FIFO words they qualify are
 # bounded to one core clock period so that each pointer change arrives whole within a cycle.
+# The bounds name the crossing's own registers, so that any other path between the two clocks
+# is timed as an ordinary path and shows up.
 set core_period [get_property [get_clocks clk] period]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks mon_clk] -to [get_clocks clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mon_clk]
+set fifo_write_side [get_cells {u_sample_fifo.write_gray* u_sample_fifo.drop_gray* u_sample_fifo.entry*}]
+set fifo_read_capture [get_cells {u_sample_fifo.u_write_sync.stage\[0\]* u_sample_fifo.u_drop_sync.stage\[0\]* u_sample_fifo.read_data*}]
+set fifo_read_side [get_cells {u_sample_fifo.read_gray*}]
+set fifo_write_capture [get_cells {u_sample_fifo.u_read_sync.stage\[0\]*}]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_write_side -to $fifo_read_capture
+set_max_delay $core_period -ignore_clock_latency -from $fifo_read_side -to $fifo_write_capture
 # Hold has no meaning between unrelated clocks; the bounds above stay.
-set_false_path -hold -from [get_clocks mon_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks mon_clk]
+set_false_path -hold -from $fifo_write_side -to $fifo_read_capture
+set_false_path -hold -from $fifo_read_side -to $fifo_write_capture
 
 # reset pins
 # Each reset pin only feeds three-stage synchronizers, in shift mode also the reset nets
@@ -53,20 +59,44 @@ set_output_delay {*}$outside -max 450 $strobe_outputs
 set_output_delay {*}$outside -min 0 $strobe_outputs
 
 # scan chains, south edge
-# The scan bits of a chain are timed on the chain's own clock. Layout stitches the axi_clk
-# flops into chain 38 and the mon_clk flops into chain 39, and all other chains are on clk.
-# Timed on clk, chain 39 would cross into mon_clk, where the false hold paths above remove
-# its hold check.
-set core_scan_inputs {}
-set core_scan_outputs {}
-for {set chain 0} {$chain < 38} {incr chain} {
-    lappend core_scan_inputs "scan_in\[$chain\]"
-    lappend core_scan_outputs "scan_out\[$chain\]"
+# Each chain is timed on the clock of its registers, found by following the scan_in port through
+# buffers to the first register and the scan_out port back to the last. A chain whose ends reach
+# no register of this level (a partition's chain, or any chain before stitching) is timed on clk,
+# the partitions' only clock. Timed on clk, a mon_clk chain would cross into mon_clk, where the
+# false hold paths above would remove its hold check.
+foreach clock {clk axi_clk mon_clk} {
+    foreach register [all_registers -clock $clock -cells] { set ::scan_domain([get_full_name $register]) $clock }
 }
-set_input_delay {*}$outside -max 200 [get_ports $core_scan_inputs]
-set_input_delay {*}$outside -min 0 [get_ports $core_scan_inputs]
-set_output_delay {*}$outside -max 200 [get_ports $core_scan_outputs]
-set_output_delay {*}$outside -min 0 [get_ports $core_scan_outputs]
+proc scan_end_clock {port direction} {
+    # the net at a port carries the port's name
+    set net [get_nets -quiet $port]
+    set pins [get_pins -quiet -of_objects $net -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]"]
+    for {set depth 0} {$depth < 8 && [llength $pins] == 1} {incr depth} {
+        set cell [get_full_name [get_cells -of_objects $pins]]
+        if {[info exists ::scan_domain($cell)]} { return $::scan_domain($cell) }
+        set next [get_pins -of_objects [get_cells $cell] -filter "direction == [expr {$direction eq "in" ? "output" : "input"}]"]
+        if {[llength $next] != 1} break
+        set pins [get_pins -quiet -of_objects [get_nets -of_objects $next] -filter "direction == [expr {$direction eq "in" ? "input" : "output"}]"]
+    }
+    return clk
+}
+set scan_chains [llength [get_ports {scan_in[*]}]]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [scan_end_clock "scan_in\[$chain\]" in]
+    set last [scan_end_clock "scan_out\[$chain\]" out]
+    if {$first ne $last} { error "scan chain $chain starts on $first and ends on $last" }
+    lappend ::scan_ports($first) "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+proc scan_budgets {clock outside} {
+    if {![info exists ::scan_ports($clock)]} return
+    set inputs [get_ports [lsearch -all -inline $::scan_ports($clock) scan_in*]]
+    set outputs [get_ports [lsearch -all -inline $::scan_ports($clock) scan_out*]]
+    set_input_delay {*}$outside -max 200 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 200 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+}
+scan_budgets clk $outside
 
 # AXI4-Lite, south edge
 set outside [at_mean_arrival axi_clk]
@@ -77,11 +107,8 @@ set axi_outputs [get_ports -filter {direction == output} s_axi_*]
 set_output_delay {*}$outside -max 900 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
-# axi_clk scan chain
-set_input_delay {*}$outside -max 200 [get_ports {scan_in[38]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[38]}]
-set_output_delay {*}$outside -max 200 [get_ports {scan_out[38]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[38]}]
+# scan chains on axi_clk
+scan_budgets axi_clk $outside
 
 # monitor sample, south edge
 set outside [at_mean_arrival mon_clk]
@@ -89,8 +116,5 @@ set sample_inputs [get_ports {mon_sample_valid mon_sample[*] mon_sample_tag[*]}]
 set_input_delay {*}$outside -max 2000 $sample_inputs
 set_input_delay {*}$outside -min 0 $sample_inputs
 
-# mon_clk scan chain
-set_input_delay {*}$outside -max 200 [get_ports {scan_in[39]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$outside -max 200 [get_ports {scan_out[39]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[39]}]
+# scan chains on mon_clk
+scan_budgets mon_clk $outside
