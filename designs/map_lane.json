@@ -57,7 +57,7 @@
       "+test=reset_mon",
       "+test=reset_all +seed=1",
       "+test=axi_errors",
-      "+test=traffic +seed=2",
+      "+test=tag_reuse",
       "+test=reset_all +seed=2"
     ]
   },

@@ -507,3 +507,86 @@ In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every clock runs at
 100 MHz and every flip-flop is on a chain of at most 500 flip-flops within one
 clock domain. In test mode the reset synchronizers pass the reset pins
 directly, and the clock gates are open.
+
+Test plan
+---------
+
+The top-level testbench (``tb/gondel_map_tb.sv``) drives every port of
+``gondel_map`` and compares the outputs in every cycle with a model written
+from this page. A run is chosen with ``+test=NAME`` and ``+seed=N`` (1 when
+omitted), and the runs listed in ``design.json`` are those of sign-off. The
+partition is checked by the same runs.
+
+Tag reuse is covered by ``tag_reuse`` at an ``ADAPT_TIMEOUT`` of 0xFFFF and
+an ``ADAPT_INTERVAL`` of 8. The monitor model loses the samples of two tags
+of the first round and returns one sample after its tag has timed out and
+before the tag is issued again. The run checks at every strobe that its tag is
+not outstanding, that strobing waits on the lost tag and resumes once the tag
+has timed out, that the late sample is counted as stale, the counters and
+``ADAPT_STATUS`` while strobing waits and at the end, and every error entry
+against the model.
+
+Each reset requirement and the run that covers it are listed below. Unless
+stated otherwise, a reset is held for its minimum low time and released at a
+random phase of its clock.
+
+=============================  ====================  ====================================================
+requirement                    run                   what the run checks
+=============================  ====================  ====================================================
+``rst_n`` alone                ``reset_core``        A core reset with a write open and accesses during
+                                                     it. ``host_ready``, ``dac_code``, ``dac_valid`` and
+                                                     ``mon_strobe`` are 0 from 6 cycles after the fall,
+                                                     accesses end with SLVERR, and the registers,
+                                                     counters and all 256 error entries read their reset
+                                                     values after the reset push. Further resets while an
+                                                     update scan holds samples in the FIFO (none is
+                                                     counted afterwards) and with every lane disabled.
+``axi_rst_n`` alone            ``reset_axi``         AXI resets with a read open, with a read held off by
+                                                     an update scan, after a write response was on the
+                                                     port (the write keeps its effect), before a write
+                                                     response and while idle. Ready and valid outputs
+                                                     are 0 during the reset, and registers, host traffic
+                                                     and strobing go on.
+``mon_rst_n`` alone            ``reset_mon``         Monitor resets with the FIFO full during an update
+                                                     scan and with single samples in flight. Samples in
+                                                     the FIFO and samples during the reset are neither
+                                                     taken nor counted, and their tags retire by a later
+                                                     sample or by time-out. A saturated ``STALE_COUNT``
+                                                     keeps its value through monitor and AXI resets.
+each reset in traffic          ``reset_core``,       Host beats on every lane (60 to 100% valid) and
+                               ``reset_axi``,        strobes and samples in flight when the reset falls.
+                               ``reset_mon``         Every live beat on ``dac_code`` is compared before,
+                                                     during and after the reset.
+first cycle after ``rst_n``    ``reset_core``        A read is presented in the first ``axi_clk`` cycle
+                                                     after the release (OKAY with the ``ID`` value, or
+                                                     SLVERR), host beats are offered from the first cycle
+                                                     and ``host_ready`` stays 0 until the reset push, and
+                                                     a sample at the first ``mon_clk`` edge is ignored.
+first cycle after              ``reset_axi``         The first read and the first write are presented in
+``axi_rst_n``                                        the first ``axi_clk`` cycle after the release and
+                                                     get their own OKAY response and data.
+first cycle after              ``reset_mon``         A sample for an outstanding tag at the first
+``mon_rst_n``                                        ``mon_clk`` edge after the release is ignored and its
+                                                     tag stays outstanding. Sent again, it is taken and
+                                                     accumulated once.
+each at its minimum length     ``reset_core``,       Pulses of 32 ``clk``, 8 ``axi_clk`` and 8 ``mon_clk``
+alone                          ``reset_axi``,        cycles. The pulses that test the first ``mon_clk``
+                               ``reset_mon``         edge are held up to one ``mon_clk`` cycle longer.
+all together at minimum        ``reset_all``         All three resets fall together after random set-up
+length                         ``+seed=1``,          and traffic and rise after their minimum lengths.
+                               ``+seed=2``           Reset values, error entries and counters are read
+                                                     back, and adaptation then completes an update.
+from a random start state      ``reset_all``         The power-on holds each reset for its minimum
+                               ``+seed=1``,          length. The four-state simulator starts with every
+                               ``+seed=2``           register unknown, and the sign-off command's
+                                                     gate-level runs start from random register and SRAM
+                                                     contents and from all ones.
+a reset in each cycle of a     ``reset_all``         Core resets 0 to 11 cycles after an AXI transfer is
+transfer between clocks        ``+seed=1``,          accepted and AXI resets in each ``clk`` cycle of the
+                               ``+seed=2``           first 12 of one, reads and writes alternating. Core
+                                                     and monitor resets 0 to 19 cycles after a sample's
+                                                     ``mon_clk`` edge, which spans the sample's crossing,
+                                                     its read and the return of the read pointer. The two
+                                                     seeds use two phases of ``mon_clk`` against
+                                                     ``clk``.
+=============================  ====================  ====================================================

@@ -142,9 +142,13 @@ module gondel_map_tb;
     end
   endtask
 
+  // The FIFO's write side leaves reset through a three-stage synchronizer, so a sample at one
+  // of the first three mon_clk edges after mon_rst_n or rst_n rises is still ignored.
   always @(posedge mon_clk) begin
     mon_edge_cycle = cyc;
-    mon_edge_in_reset = !mon_rst_n;
+    mon_edge_index = mon_edges_since_release;
+    mon_edge_in_reset = !mon_rst_n || mon_edges_since_release < 3;
+    if (mon_edges_since_release < 1000) mon_edges_since_release++;
   end
 
   // reset state as seen by the checkers
@@ -586,7 +590,16 @@ module gondel_map_tb;
     longint not_before;
     bit extra;
     bit in_reset;
+    bit at_release;
   } mon_item_t;
+
+  // samples of chosen strobes, by strobe number, are lost or come back after their time-out
+  localparam int MON_LOST = 1;
+  localparam int MON_LATE = 2;
+  int mon_plan [int];
+  int late_tag;
+  longint late_strobe;
+  longint late_sent;
 
   mon_item_t mon_queue [$];
   mon_item_t mon_force [$];
@@ -606,6 +619,8 @@ module gondel_map_tb;
   bit scan_window;
   longint blocked_until;
   bit mon_edge_in_reset;
+  int mon_edge_index;
+  int mon_edges_since_release;
   bit mon_stop_request;
   int mon_flood;
   longint last_push_cause;
@@ -715,16 +730,19 @@ module gondel_map_tb;
     return n;
   endfunction
 
-  // tags that the unit may hold at some cycle from 'from' to 'to'. A sample is taken to retire its tag within 30 cycles.
+  // whether the unit may hold tag t at some cycle from 'from' to 'to'. A sample is taken to retire its tag within 30 cycles.
+  function automatic bit tag_may_be_held(int t, longint from, longint to);
+    if (tags[t].strobe_cycle > to || tags[t].strobe_cycle < to - 70000) return 0;
+    if (tags[t].timeout_cycle < from - 2) return 0;
+    if (!tags[t].outstanding && tags[t].sent_cycle >= tags[t].strobe_cycle && tags[t].sent_cycle < from - 30) return 0;
+    return 1;
+  endfunction
+
   function automatic int outstanding_high(longint from, longint to);
     int n;
     n = 0;
-    for (int t = 0; t < 256; t++) begin
-      if (tags[t].strobe_cycle > to || tags[t].strobe_cycle < to - 70000) continue;
-      if (tags[t].timeout_cycle < from - 2) continue;
-      if (!tags[t].outstanding && tags[t].sent_cycle >= tags[t].strobe_cycle && tags[t].sent_cycle < from - 30) continue;
-      n++;
-    end
+    for (int t = 0; t < 256; t++)
+      if (tag_may_be_held(t, from, to)) n++;
     return n;
   endfunction
 
@@ -761,7 +779,8 @@ module gondel_map_tb;
     end
 
     // cadence, a strobe is due when nothing can have held it back
-    if (!(adapt_on && !adapt_stopping && !threshold_hit && outstanding_high(cyc, cyc) < 8 && cyc - config_change > 64
+    if (!(adapt_on && !adapt_stopping && !threshold_hit && outstanding_high(cyc, cyc) < 8 && !tag_may_be_held(next_tag, cyc, cyc)
+          && cyc - config_change > 64
           && (live_sure(0) || live_sure(1) || live_sure(2) || live_sure(3))
           && (live_sure(0) || dead_sure(0)) && (live_sure(1) || dead_sure(1))
           && (live_sure(2) || dead_sure(2)) && (live_sure(3) || dead_sure(3))))
@@ -829,7 +848,9 @@ module gondel_map_tb;
       lane = int'(mon_strobe_lane);
       symbol = int'(mon_strobe_symbol) % LANES;
       beat = ring[lane][(cyc - 11) & 31];
-      if (tags[t].outstanding) fail($sformatf("tag %0d strobed while still outstanding", t));
+      if (tags[t].outstanding)
+        fail($sformatf("tag %0d strobed while still outstanding from its strobe at cycle %0d (time-out at cycle %0d)",
+                       t, tags[t].strobe_cycle, tags[t].timeout_cycle));
       tags[t].outstanding = 1;
       tags[t].ambiguous = 0;
       tags[t].strobe_cycle = cyc;
@@ -874,7 +895,17 @@ module gondel_map_tb;
     item.tag = t;
     item.value = 10'(value);
     item.extra = 0;
+    item.in_reset = 0;
+    item.at_release = 0;
     item.not_before = cyc + $urandom_range(mon_delay_max, mon_delay_min);
+    if (mon_plan.exists(strobes)) begin
+      if (mon_plan[strobes] == MON_LATE) begin
+        item.not_before = tags[t].timeout_cycle + 100;
+        item.extra = 1;
+        mon_queue.push_back(item);
+      end
+      return;
+    end
     roll = $urandom_range(99);
     if (roll < mon_lost_pct) return;
     if (roll < mon_lost_pct + mon_late_pct) begin
@@ -902,6 +933,11 @@ module gondel_map_tb;
     int t;
     longint lag;
     t = item.tag;
+    if (item.extra && t == late_tag) begin
+      if (tags[t].strobe_cycle != late_strobe) fail($sformatf("bench: late sample of tag %0d sent after the tag was issued again", t));
+      else if (at <= tags[t].timeout_cycle) fail($sformatf("bench: late sample of tag %0d sent before its time-out", t));
+      else late_sent = at;
+    end
     // a clear pass or an update scan holds samples in the FIFO for up to 600 cycles
     lag = (at < closure_cycle + 700 || at < adapt_on_cycle + 700 || at < core_release_cycle + 700) ? 800 : 60;
     last_transfer_cycle = at;
@@ -937,6 +973,8 @@ module gondel_map_tb;
   endfunction
 
   always @(negedge mon_clk) begin
+    if (mon_sample_valid && mon_current.at_release && mon_edge_index != 0)
+      fail("bench: the sample for the first mon_clk edge after a reset went later");
     // samples that meet a reset are ignored by the unit
     if (mon_sample_valid && !mon_edge_in_reset && !core_low) process_transfer(mon_current, mon_edge_cycle);
     mon_sample_valid = 0;
@@ -950,6 +988,11 @@ module gondel_map_tb;
         mon_current = mon_force.pop_front();
         mon_sample_valid = 1;
       end
+    end else if (mon_force.size() > 0 && mon_force[0].at_release) begin
+      mon_current = mon_force.pop_front();
+      mon_sample_valid = 1;
+      mon_sample = mon_current.value;
+      mon_sample_tag = 8'(mon_current.tag);
     end else if (!core_low && cyc > core_release_cycle + 30) begin
       if (mon_force.size() > 0) begin
         if (!mon_force[0].in_reset && mon_force[0].not_before <= cyc) begin
@@ -970,6 +1013,8 @@ module gondel_map_tb;
       if (!mon_sample_valid && mon_flood > 0 && mon_force.size() == 0 && cyc >= mon_hold_until) begin
         mon_current.tag = (next_tag + 128) % 256;
         mon_current.value = 10'($urandom());
+        mon_current.extra = 0;
+        mon_current.at_release = 0;
         mon_flood--;
         mon_sample_valid = 1;
       end
@@ -1480,6 +1525,7 @@ module gondel_map_tb;
   function automatic void on_core_release();
     core_low = 0;
     core_release_cycle = cyc;
+    mon_edges_since_release = 0;
     for (int l = 0; l < 4; l++) disable_response[l] = cyc - 100;
     last_push_cause = cyc;
   endfunction
@@ -1561,6 +1607,7 @@ module gondel_map_tb;
 
   function automatic void on_mon_release();
     mon_low = 0;
+    mon_edges_since_release = 0;
     for (int i = mon_force.size() - 1; i >= 0; i--)
       if (mon_force[i].in_reset) mon_force.delete(i);
     mon_release_cycle = cyc;
@@ -1670,13 +1717,19 @@ module gondel_map_tb;
     return period_ns * (0.1 + 0.3 * real'($urandom_range(100)) / 100.0);
   endfunction
 
-  task automatic core_reset_pulse(int length = 32);
+  task automatic core_reset_pulse(int length = 32, bit sample_at_release = 0);
     #(phase_in_cycle());
     rst_n = 0;
     on_core_fall();
     #(period_ns * length);
+    // release just after a mon_clk edge, with a stale sample ready for the next one
+    if (sample_at_release) begin
+      @(posedge mon_clk);
+      #(0.5 * period_ns);
+    end
     rst_n = 1;
     on_core_release();
+    if (sample_at_release) force_sample($urandom_range(255), 10'($urandom()), 0, 0, 1);
     if (verbose) $display("core reset from cycle %0d to %0d", core_fall_cycle, core_release_cycle);
   endtask
 
@@ -1762,6 +1815,21 @@ module gondel_map_tb;
     on_axi_release();
     rst_n = 1;
     on_core_release();
+    mon_rst_n = 1;
+    on_mon_release();
+    settle();
+  endtask
+
+  // power-on with each reset low for its minimum length, from whatever state the design starts in
+  task automatic power_on_shortest();
+    cycles(16);
+    #(phase_in_cycle());
+    axi_rst_n = 1;
+    on_axi_release();
+    #(16.0 * period_ns);
+    rst_n = 1;
+    on_core_release();
+    #(8.0 * period_ns);
     mon_rst_n = 1;
     on_mon_release();
     settle();
@@ -2121,6 +2189,7 @@ module gondel_map_tb;
       item.not_before = 0;
       item.extra = 1;
       item.in_reset = 0;
+      item.at_release = 0;
       mon_force.push_back(item);
     end
     // the queue waits as well: the FIFO stays full until the scan ends and the unit drains it
@@ -2141,13 +2210,14 @@ module gondel_map_tb;
     blocked_until = cyc + 800;
   endtask
 
-  task automatic force_sample(int tag, logic [9:0] value, bit in_reset = 0, longint not_before = 0);
+  task automatic force_sample(int tag, logic [9:0] value, bit in_reset = 0, longint not_before = 0, bit at_release = 0);
     mon_item_t item;
     item.tag = tag;
     item.value = value;
     item.not_before = not_before;
     item.extra = 0;
     item.in_reset = in_reset;
+    item.at_release = at_release;
     mon_force.push_back(item);
   endtask
 
@@ -2532,6 +2602,108 @@ module gondel_map_tb;
     if (entries_compared < 256) fail("bench: error entries not compared");
   endtask
 
+  task automatic want_adapt_status(int outstanding, int next, string what);
+    rd(A_ADAPT_STATUS);
+    want_resp(0, what);
+    want_data({16'd0, 8'(next), 4'd0, 4'(outstanding)}, what);
+  endtask
+
+  task automatic want_count(logic [15:0] addr, int value, string what);
+    rd(addr);
+    want_resp(0, what);
+    want_data(value, what);
+  endtask
+
+  // A tag lost in the first round is still outstanding when the counter comes round to it,
+  // so strobing waits for its time-out. A tag answered after its time-out counts as stale.
+  task automatic test_tag_reuse();
+    int lost_tag;
+    int lost_again;
+    int first;
+    int interval;
+    longint lost_timeout;
+    longint late_timeout;
+    longint wait_start;
+    longint limit;
+    // The late tag's time-out falls after every lane is off, and the second lost tag's after
+    // the counters are read with lanes off.
+    lost_tag = $urandom_range(60);
+    late_tag = lost_tag + $urandom_range(20, 80);
+    lost_again = late_tag + $urandom_range(60, 90);
+    interval = 8;
+
+    power_on();
+    load_codebooks(3, 1);
+    set_monitor(10, 40, 0, 0, 0, 0);
+    set_traffic(100, 100, 100, 100);
+    set_lanes(4'hF);
+    // the first strobe after the reset takes tag 0
+    first = strobes;
+    mon_plan[first + 1 + lost_tag] = MON_LOST;
+    mon_plan[first + 1 + late_tag] = MON_LATE;
+    mon_plan[first + 1 + lost_again] = MON_LOST;
+    adapt_start(interval, 32'hFFFF, 1, 32'hFFFF);
+    note($sformatf("tags %0d and %0d lost, tag %0d answered after its time-out", lost_tag, lost_again, late_tag));
+
+    // the first round and the free tags of the second
+    limit = cyc + 4000;
+    while (strobes < first + 256 + lost_tag && cyc < limit) @(tick);
+    if (strobes < first + 256 + lost_tag) fail($sformatf("bench: only %0d strobes in the first round", strobes - first));
+    wait_start = last_strobe;
+    late_strobe = tags[late_tag].strobe_cycle;
+    late_timeout = tags[late_tag].timeout_cycle;
+    lost_timeout = tags[lost_tag].timeout_cycle;
+    if (next_tag != lost_tag || !tags[lost_tag].outstanding) fail("bench: the lost tag is not the next one");
+
+    // strobing waits on the lost tag
+    cycles(100);
+    want_adapt_status(3, lost_tag, "ADAPT_STATUS while the next tag is outstanding");
+    want_count(A_SAMPLE_COUNT, 256 + lost_tag - 3, "SAMPLE_COUNT while strobing waits");
+    want_count(A_STALE_COUNT, 0, "STALE_COUNT while strobing waits");
+    want_count(A_TIMEOUT_COUNT, 0, "TIMEOUT_COUNT while strobing waits");
+    while (cyc < lost_timeout - 300) @(tick);
+    want_adapt_status(3, lost_tag, "ADAPT_STATUS before the lost tag times out");
+    want_count(A_TIMEOUT_COUNT, 0, "TIMEOUT_COUNT before the lost tag times out");
+
+    // strobing resumes once the lost tag has timed out
+    while (last_strobe == wait_start && cyc < lost_timeout + 200) @(tick);
+    if (last_strobe == wait_start)
+      fail($sformatf("no strobe in the 200 cycles after tag %0d timed out at cycle %0d", lost_tag, lost_timeout));
+    // the unit may take the time-out 2 cycles late and decides a strobe 8 cycles ahead
+    else if (last_strobe > lost_timeout + 2 + interval + 8)
+      fail($sformatf("strobing resumed at cycle %0d, %0d cycles after tag %0d timed out", last_strobe,
+                     last_strobe - lost_timeout, lost_tag));
+    else
+      note($sformatf("strobing waited %0d cycles on tag %0d and resumed %0d cycles after its time-out",
+                     last_strobe - wait_start, lost_tag, last_strobe - lost_timeout));
+
+    // every lane off while the late tag times out and its sample comes back stale
+    set_lanes(4'h0);
+    limit = late_timeout + 1000;
+    while (late_sent == -NEVER && cyc < limit) @(tick);
+    if (late_sent == -NEVER) fail($sformatf("bench: the late sample of tag %0d was never sent", late_tag));
+    cycles(100);
+    want_count(A_STALE_COUNT, 1, "STALE_COUNT after the late sample");
+    want_count(A_TIMEOUT_COUNT, 2, "TIMEOUT_COUNT after the late tag timed out");
+    want_adapt_status(1, next_tag, "ADAPT_STATUS after the late tag timed out");
+    check_counters();
+    set_lanes(4'hF);
+
+    // the second round goes on past both tags that timed out
+    limit = cyc + 4000;
+    while (strobes < first + 256 + lost_again + 10 && cyc < limit) @(tick);
+    if (strobes < first + 256 + lost_again + 10) fail("bench: the second round stopped");
+    adapt_stop();
+    wait_quiet();
+    check_counters();
+    want_count(A_SAMPLE_COUNT, strobes - first - 3, "SAMPLE_COUNT at the end");
+    want_count(A_STALE_COUNT, 1, "STALE_COUNT at the end");
+    want_count(A_TIMEOUT_COUNT, 3, "TIMEOUT_COUNT at the end");
+    want_adapt_status(0, next_tag, "ADAPT_STATUS at the end");
+    check_error_entries();
+    check_rw_registers();
+  endtask
+
   task automatic test_reset_core();
     axi_op op;
     power_on();
@@ -2547,7 +2719,7 @@ module gondel_map_tb;
     issue(op);
     wait_until_accepted(op);
     fork
-      core_reset_pulse(32);
+      core_reset_pulse(32, 1);
       begin
         cycles(10);
         rd(a_codebook(0, 0, 0));
@@ -2557,7 +2729,7 @@ module gondel_map_tb;
       end
     join
     finish_op(op);
-    // an access and host beats in the first cycle after the reset
+    // an access, host beats and a sample in the first cycle after the reset, the sample ignored
     op = new_op(0, A_ID);
     issue(op);
     finish_op(op);
@@ -2687,6 +2859,43 @@ module gondel_map_tb;
     mon_hold_until = cyc;
   endtask
 
+  // A sample at the first mon_clk edge after a monitor reset is ignored and its tag stays
+  // outstanding. Sent again later, it is taken.
+  task automatic sample_at_mon_release();
+    int t;
+    int prior;
+    logic [9:0] value;
+    mon_hold_until = NEVER;
+    cycles(60);
+    prior = strobes;
+    while (strobes == prior) @(tick);
+    t = (next_tag + 255) % 256;
+    value = monitor_curve(tags[t].code);
+    for (int i = mon_queue.size() - 1; i >= 0; i--)
+      if (mon_queue[i].tag == t) mon_queue.delete(i);
+
+    #(phase_in_cycle());
+    mon_rst_n = 0;
+    on_mon_fall();
+    #(5.0 * period_ns * 8);
+    @(posedge mon_clk);
+    #(0.5 * period_ns);
+    mon_rst_n = 1;
+    on_mon_release();
+    force_sample(t, value, 0, 0, 1);
+    while (mon_force.size() > 0) @(tick);
+    cycles(40);
+    if (!tags[t].outstanding) fail("bench: the sample at the monitor release was taken in the model");
+    check_counters();
+
+    force_sample(t, value, 0, cyc + 30);
+    wait_transfer();
+    cycles(60);
+    if (tags[t].outstanding) fail("bench: the sample sent again was not taken in the model");
+    check_counters();
+    mon_hold_until = cyc;
+  endtask
+
   task automatic test_reset_mon();
     power_on();
     load_codebooks(3, 1);
@@ -2708,6 +2917,10 @@ module gondel_map_tb;
     config_write(A_ADAPT_SAMPLES, 32'hFFFF);
     wait_no_update();
     for (int k = 0; k < 8; k++) sample_then_mon_reset(2 * k, k == 3);
+
+    // a sample at the first mon_clk edge after the reset
+    config_write(A_ADAPT_TIMEOUT, 1024);
+    sample_at_mon_release();
     adapt_stop();
     wait_quiet();
     check_counters();
@@ -2738,7 +2951,7 @@ module gondel_map_tb;
 
   task automatic test_reset_all();
     axi_op op;
-    power_on();
+    power_on_shortest();
     random_setup();
     random_traffic(6);
 
@@ -2790,8 +3003,9 @@ module gondel_map_tb;
       rd(a_ref(3));
     end
 
-    // core reset at each cycle of a sample transfer, with no replay after it
-    for (int k = 0; k < 8; k++) begin
+    // Core reset at each cycle of a sample transfer, with no replay after it. Twenty cycles
+    // cover the sample's crossing, its read and the return of the read pointer to mon_clk.
+    for (int k = 0; k < 20; k++) begin
       force_sample($urandom_range(255), 10'($urandom()));
       reset_after_transfer(0, k);
       settle();
@@ -2806,7 +3020,7 @@ module gondel_map_tb;
     load_codebooks(2, 1);
     set_lanes(4'hF);
     adapt_start(64, 32'hFFFF, 1, 200);
-    for (int k = 0; k < 8; k++) sample_then_mon_reset(k, 0);
+    for (int k = 0; k < 20; k++) sample_then_mon_reset(k, 0);
     adapt_stop();
     wait_quiet();
     check_counters();
@@ -3031,6 +3245,9 @@ module gondel_map_tb;
     write_wait_since = NEVER;
     read_wait_since = NEVER;
     mon_hold_until = 0;
+    mon_edges_since_release = 0;
+    late_tag = -1;
+    late_sent = -NEVER;
     last_transfer_cycle = -NEVER;
     mon_answer = 0;
     closures = 0;
@@ -3058,6 +3275,7 @@ module gondel_map_tb;
       "reset_mon": max_cycles = 400000;
       "enable", "axi_errors": max_cycles = 20000;
       "adapt": max_cycles = 120000;
+      "tag_reuse": max_cycles = 90000;
       default: max_cycles = 80000;
     endcase
 
@@ -3073,6 +3291,7 @@ module gondel_map_tb;
       "enable": test_enable();
       "tables": test_tables();
       "adapt": test_adapt();
+      "tag_reuse": test_tag_reuse();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_mon": test_reset_mon();
