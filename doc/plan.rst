@@ -98,59 +98,176 @@ The SRAMs are 8.36 um wide and 42.0 um tall, with every pin on their west
 edge on M4. ASAP7 is a FinFET process, in which fins and gates run in one
 direction only, so the SRAMs are placed upright (R0, MX, MY or R180, never
 rotated by 90 degrees). They stand in two rows of four at the west side of the
-core: groups 0 to 3 in the north row and groups 4 to 7 in the south row. Each
-row holds two facing pairs, an MY copy with its pins on the east side and an R0
-copy with its pins on the west side, sharing one pin channel. The SRAM output
-registers sit in and beside those channels. A row is 42.0 um tall, so an SRAM
-spans four stripes and its 32 read bits travel at most about 30 um north or
-south to their stripe. Host wires to the encoder cross the SRAMs on M5 and M6,
-which the SRAMs leave free.
+core: groups 0 to 3 in the north row and groups 4 to 7 in the south row. The
+floorplan finds the group of each SRAM by tracing its address pins back to the
+``host_data`` field that feeds them. Each row holds two facing pairs, an MY
+copy with its pins on the east side and an R0 copy with its pins on the west
+side, sharing a pin channel of 4.0 um. An SRAM spans four stripes, so its 32
+read bits travel at most about 30 um north or south to their stripe. Host
+wires to the encoder cross the SRAMs on M5 and M6, which the SRAMs leave free.
 
-Sizes of the first cut:
+The flip-flops that capture the read data are held in the pin channel of their
+pair by a placement region. Left free, the placer drew them 20 to 40 um east
+over the SRAMs, and the read-data wiring was 6,953 um against 2,088 um when
+held (run place-01).
 
-=================================  ==================================================
-item                               value and derivation
-=================================  ==================================================
-SRAM area                          8 x 8.36 x 42.0 = 2,809 um2
-SRAM block                         two rows of 42.0 um, four columns of 8.36 um plus
-                                   two shared channels, about 45 um wide
-core height                        two SRAM rows plus row margins, about 86 um
-core width                         (cell area + SRAM area) / 0.53 / core height
-utilization                        53% of the core on the routed partition, counting
-                                   standard cells with taps and buffers, and macros
-east edge pins                     513 DAC pins over about 86 um, on M4 and M6
-=================================  ==================================================
+The floorplan script derives the outline from the synthesized netlist. The
+cell areas below are those of run place-01.
 
-Pins: host data on the west edge (M4 and M6), DAC codes on the east edge (M4
-and M6, symbol lane 0 at the north), and configuration, tap, scan, clock and
-reset on the south edge (M5), with ``clk`` at the centre of the south edge.
-The partition routes on M1 to M6. Power uses M1 and M2 rails and M5 and M6
-straps, with M5 straps over the SRAMs to reach their M4 supply pins, and the
-supply pins on M6.
+=================  ===============  ======================================================
+size               value            derivation
+=================  ===============  ======================================================
+row, site          0.27, 0.054 um   ASAP7 7.5-track cells
+layout grid        0.432 um         least common multiple of the site width and the M3
+                                    to M5 track pitches (0.036 and 0.048 um)
+SRAM row channel   1.104 um         both halos (2 x 0.54 um), rounded up to whole M4 pin
+                                    pitches (23 x 0.048 um)
+core height        85.32 um         two SRAM rows, the channel between them and one M4
+                                    pin pitch (85.152 um), rounded up to 316 rows
+stripe             10.5 um          the two SRAM rows (84.0 um) in eight groups
+planned area       4,859 um2        (1,577 um2 of cells + 203 um2 for the scan swap)
+                                    x 1.10, plus 92 um2 of taps (316 rows of 10) and
+                                    2,809 um2 of SRAM
+core width         107.568 um       4,859 / 0.53 / 85.32 = 107.46 um, rounded up to the
+                                    layout grid
+die margin         1.08 um          four rows on each side of the core
+die                109.728 x        core and margins, 9,599 um2
+                   87.480 um
+input strip        2.592 um         178 host ports at one SDFHx1 (0.365 um2) each, at half
+                                    density over the core height (1.52 um), plus the halo
+                                    and two taps, rounded up to the layout grid
+SRAM block         41.98 um         four SRAMs, two pin channels of 4.0 um and 0.54 um
+                                    between the pairs, each column on the site grid, so
+                                    the block ends 44.6 um east of the core edge
+logic width        63.0 um          core width less the input strip and the SRAM block
+                                    (the floorplan stops below 40 um)
+halo               0.54 um          two rows around every SRAM, free of cells and taps
+taps               25 um            tap spacing in each row, every site within 30 um
+                                    of a tap
+=================  ===============  ======================================================
+
+Each SRAM obstructs all of M4, and wide M4 needs 0.072 um to any other
+metal. Rows 0.048 um apart left four M4 spacing markers under the SRAM pairs
+(run route-01). The channel is far wider than that spacing, and because it
+holds both halos, no row of cells fits in it and the pins beside it are reached
+on M4 like the rest. No run record of this outline exists yet.
+
+The growth of 1.10 covers repair, port buffers and the clock tree. The routed
+partition of the earlier outline (111.024 by 86.400 um) held 2,028 um2 of
+cells at 53.6% utilization (run signoff-01, commit 252d5e6), against
+2,050 um2 now planned for cells and taps. Utilization counts standard cells
+with taps and buffers, and the SRAMs, over the core area. The target is 53%,
+and the routed partition must lie between 51% and 55%.
+
+The placement density is the mean density of the cells over the free row area
+plus 0.05, so that the registers of each group stay in their stripe. Packed at
+the platform's 0.6, the cells gathered in a third of the rows and one stripe
+held 518 flip-flops (run place-01).
+
+Each stripe carries its 22 host bits on the west edge (0.48 um apart) and its
+64 DAC bits on the east edge (0.16 um apart), alternating between M4 and M6.
+An M6 pin that would meet a supply strap moves to M4. ``host_valid``,
+``host_ready`` and ``dac_valid`` sit in the middle of their edge. On the south
+edge (M5) ``clk`` is at the centre, ``rst_n``, ``cfg_enable`` and the scan
+ports lie within 12 um of it, the codebook ports lie under the SRAMs and the
+table and tap ports east of the clock.
+
+Signals and the clock route on M2 to M6. The supply grid comes from the
+platform's M1, M2, M5 and M6 strategy, with the M5 pitch halved:
+
+=====  ==============  ===========  ===================================================
+layer  width (um)      pitch (um)   use
+=====  ==============  ===========  ===================================================
+M1     0.018           row          rails under the cells
+M2     0.018           row          rails under the cells
+M5     0.12            2.7          vertical straps, at least three of each rail
+                                    over every SRAM, joined to its M4 supply pins
+M6     0.288           5.4          horizontal straps and the supply pins
+=====  ==============  ===========  ===================================================
+
+At the platform's M5 pitch of 5.4 um the rails just east of the SRAM block
+were fed from one side only, and the drop read 0.52% against 0.5% (run
+route-01).
 
 Floorplan of ``gondel_map``
 ---------------------------
 
-The top is about three and a quarter times as tall as it is wide. The four
-partitions are stacked from north to south, lane 0 at the north. Each abuts a
-4 um strip of host input buffers on its west side and a 4 um strip of DAC
-output buffers on its east side. Channels between partitions and above the
-south strip are 6 um wide, under the limit of 12 um. The south strip, about
-46 um tall, holds the top logic, the context SRAM at its west end and the error
-SRAM at its east end, and the AXI, monitor, clock, reset and scan pins on the
-south edge.
+The four partitions are stacked from north to south, lane 0 at the north.
+Each abuts a strip of host input buffers on its west side and a strip of DAC
+output buffers on its east side, and each host or DAC pin of the top faces its
+partition's pin on the same layer and track. Channels run between the
+partitions and above the south strip. The south strip holds the top logic, the
+context SRAM at its west end and the error SRAM at its east end, both with
+their pins towards the middle, and the AXI, monitor, clock, reset and scan pins
+on the south edge, ``clk`` at its centre.
 
-The top routes on M1 to M7. The chip reserves a third of the M7 tracks over the
-block for the lane-to-driver buses of the other block: M7 routing blockages in
-vertical bands 2 um wide at a 6 um pitch cover the whole outline, and the top's
-abstract leaves those bands free and obstructs the rest of M7. Configuration
-and tap wires run north from the strip on M7 between the bands, with a register
-at each end, so no path spans more than one cycle.
+The values below are those of run signoff-01, built on the partition of
+111.024 by 86.400 um. With the partition of 109.728 by 87.480 um the core
+becomes 118.368 um wide and the die 120.528 um, and the heights follow from
+the next run.
 
-Power runs on M8 (horizontal) and M9 (vertical) straps over the whole block,
-joined to the partitions' M6 supply pins through M7 vias outside the reserved
-bands. The static drop is analysed from bump sites on M9, at most 40 um apart
-on each rail, with the feed spread over the straps under each bump.
+=================  ===============  ======================================================
+size               value            derivation
+=================  ===============  ======================================================
+core width         119.664 um       the partition die (111.024 um) and two side strips
+side strip         4.32 um          ten units of the layout grid
+channel            6.0 um           asked for against a limit of 12 um. The partitions
+                                    are placed on a 0.192 um grid, where the M4, M5 and
+                                    M6 tracks of both levels meet (least common multiple
+                                    of 0.048 and 0.064 um), rounded down, so the routed
+                                    channels are 5.95 um (run signoff-01)
+south strip        47.52 um         ((cells + scan swap) x 1.10 + 1,404 um2 of SRAM)
+                                    / 0.53 / 119.664 um, rounded up to 176 rows, and at
+                                    least the SRAM height plus 2 um
+core height        416.88 um        47.52 + 4 x (6.0 + 86.40) = 417.12 um asked for, of
+                                    which 1,544 whole rows fit
+placement density  strip + 0.05     top cells and scan swap over the south strip less its
+                                    SRAMs, plus 0.05
+=================  ===============  ======================================================
+
+The top logic belongs in the south strip. Spread at the mean density of all
+rows, channels and side strips included, it ran up the whole block and missed
+the clock by 1.3 ns, so the placement density is taken from the strip alone.
+
+Signals route on M2 to M7 and the clock on M4 to M7. The chip reserves a third
+of the M7 tracks over the block for the lane-to-driver buses of the other
+block. M7 routing blockages in vertical bands 2 um wide at a 6 um pitch, the
+first at the west edge of the die and the last cut at its east edge, cover the
+whole outline, and the top's abstract leaves those bands free and obstructs
+the rest of M7. Configuration and tap wires run north from the strip on M7
+between the bands, with a register at each end, so no path spans more than
+one cycle.
+
+=====  ==========  ==========  ==================================================
+layer  width (um)  pitch (um)  use
+=====  ==========  ==========  ==================================================
+M1     0.018       row         rails under the cells
+M2     0.018       row         rails under the cells
+M5     0.12        5.4         vertical straps in the strip and channels, joined
+                               to the SRAMs' M4 supply pins
+M6     0.288       5.4         horizontal straps in the strip and channels
+M7     0.544       12          one VDD and VSS pair in every other gap between
+                               the bands, joined to the partitions' M6 pins
+M8     1.6         10          horizontal straps over the whole block
+M9     1.6         8           vertical straps over the whole block, aligned
+                               with the bump columns, and the supply pins
+=====  ==========  ==========  ==================================================
+
+Each 12 um of M7 then holds two reserved bands (4 um) and one strap pair
+(1.41 um), which leaves 6.59 um, or 55% of M7, for the top's signals. The
+vias from M6 to M7 and from M8 to M9 use cut pitches of 0.078 um and 0.114 um,
+wider than the grid builder's own, whose vias break the via spacing rules
+there.
+
+The static drop is analysed from bump sites on M9. Each rail has bumps of
+16 um on a 40 um square pitch, centred on the die, with the VSS rows half a
+pitch north of the VDD rows and half an M9 pitch east of them. The columns are
+the die width over 40 um, rounded (3 on either outline). The rows are as many
+as fit whole pads with each VSS row above its VDD row, 1 + (H - 36) / 40
+rounded down for a die H um tall (10 at 419.280 um). A pad covers two whole
+M9 straps of its rail and feeds each at four points 4 um apart, so every rail
+has 240 feed points, which the floorplan writes for the sign-off drop
+analysis.
 
 Outline
 -------
@@ -270,12 +387,14 @@ rest on estimates and typical-only SRAM models.
 Threshold voltages
 ------------------
 
-Synthesis maps to LVT cells. Timing repair may use SLVT cells, capped at 28% of
-the cells of each level by the flow's own script, and RVT cells where slack
-allows. Timing is met at SS (0.63 V, 100 C) for setup and hold and at FF
-(0.77 V, 0 C) for hold, with 5% on-chip variation, 30 ps setup and 8 ps hold
-uncertainty, and a 10% derate on the SRAMs, whose models are typical only.
-Figures that rest on those models are estimates.
+Synthesis maps to LVT cells. Placement and the first pass of timing repair
+may use LVT and RVT cells. A second pass may swap cells to SLVT where setup
+still fails, and the flow then returns every SLVT cell to LVT whose paths still
+meet, capped at 28% of the cells of each level. Timing is met at SS (0.63 V,
+100 C) for setup and hold and at FF (0.77 V, 0 C) for hold, with 5% on-chip
+variation, 30 ps setup and 8 ps hold uncertainty, and a 10% derate on the
+SRAMs, whose models are typical only. Figures that rest on those models are
+estimates.
 
 Scan and clock gating
 ---------------------
@@ -287,6 +406,314 @@ enable gate each partition stripe when the lane is disabled and drained, the
 SRAM group on pipeline reads and configuration accesses, the table replicas and
 shadow table by their load enables, and the adaptation unit while it is idle
 and off. The stripe gates and the adaptation gate are held open during reset.
+
+Technology set-up
+-----------------
+
+``flow/tech_setup.tcl`` reads the ASAP7 platform files of the installed flow
+(``$FLOW_HOME/platforms/asap7``) at build time and writes ``build/tech/tech.tcl``
+for the scripts and ``build/tech/tech.mk`` for make. It only restricts the kit
+and copies none of its views, apart from plain copies of the packed Liberty
+files, so the kit's rules and extraction decks still apply. A missing file or
+a cell that the kit's LEF views lack stops the set-up.
+
+=================  ==================================================  ==============================
+item               setting                                             from the kit
+=================  ==================================================  ==============================
+views              technology LEF, cell LEFs of L, R and SL            ``lef/``
+                   (``asap7sc7p5t_28_*_1x_220121a``)
+SRAMs              ``fakeram7_256x32``, ``fakeram_256x64``             ``lef/``, ``lib/NLDM/``
+Liberty            SEQ, AO, OA, SIMPLE and INVBUF of LVT, RVT and      ``lib/NLDM/``
+                   SLVT at SS, TT and FF. The SRAMs have a typical
+                   view only, which serves every corner
+dont-use           ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``ICG*`` and     ``DONT_USE_CELLS`` of
+                   the flip-flops without a scan twin (``DFFHQx4``,    ``config.mk``, less ``SDF*``
+                   ``DFFLQx4``, ``DFFASRHQNx1``, ``DHLx*``,
+                   ``DLLx*``). Synthesis adds ``SDF*``
+clock buffers      ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``,      chosen in the set-up
+                   ``BUFx16f``, LVT
+clock inverters    ``CKINVDCx8`` to ``CKINVDCx20``, LVT                chosen in the set-up
+hold cells         ``HB1xp67`` to ``HB4xp67`` and ``BUFx2``, LVT       ``HOLD_BUF_CELL`` of
+                                                                       ``config.mk`` (``BUFx2``)
+tie cells          ``TIEHIx1`` (H), ``TIELOx1`` (L), LVT               ``TIEHI_CELL_AND_PORT``,
+                                                                       ``TIELO_CELL_AND_PORT``
+fill cells         ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to           ``FILL_CELLS_T`` of
+                   ``DECAPx10``, at L, R and SL                        ``config.mk``
+tap cell           ``TAPCELL``, LVT                                    ``TAP_CELL_NAME``
+wire RC            per layer M1 to M9 and V1 to V8, and a signal and   ``setRC.tcl``,
+                   a clock wire estimate                               ``rcx_patterns.rules``
+=================  ==================================================  ==============================
+
+The platform's primary threshold voltage is RVT. The set-up takes the tie,
+tap, clock and hold cells at LVT, which synthesis maps to, and fills with all
+three threshold voltages. The flip-flops without a scan twin are barred because the
+scan swap needs an ``SDFH`` cell of the same drive for every flip-flop. Clock
+gates enter only through the clock gate wrapper, whose instances synthesis
+keeps. The delay cells ``HB*xp67`` match the dont-use pattern ``*xp*``. No
+stage passes the hold list to hold repair, which therefore buffers with the
+cells that the dont-use list leaves free. The clock inverters are listed, but no stage
+uses them.
+
+Wire RC per um, from the platform's ``setRC.tcl``:
+
+========  ==============  ==============
+layer     R (ohm/um)      C (fF/um)
+========  ==============  ==============
+M1        70.4            0 (kit value)
+M2        46.2            0.185
+M3        36.3            0.154
+M4        20.3            0.189
+M5        19.3            0.172
+M6        11.9            0.176
+M7        12.5            0.147
+M8        8.4             none given
+M9        8.9             none given
+signal    32.3            0.173
+clock     51.4            0.145
+========  ==============  ==============
+
+The kit's ``setRC.tcl`` gives M8 and M9 no resistance, which the drop
+analysis of the top's straps needs. Their values are the minimum-width
+resistances of the platform's extraction rules (``rcx_patterns.rules``). The
+kit's M1 capacitance is a placeholder of 1e-10 fF/um. The clock trees are
+priced on M5 (see `Clock tree`_).
+
+Flow
+----
+
+The flow runs the stages below in order, each from the database of the stage
+before. Each stage writes its database, DEF and netlist to
+``build/LEVEL/STAGE/`` and its figures to ``build/LEVEL/reports/``. The tools
+that run each stage are listed in ``tools/README.rst``.
+
+==========================  ================================================  ==============
+stage                       script                                            corners
+==========================  ================================================  ==============
+synthesis                   ``tools/synth.tcl``                               SS
+floorplan                   ``flow/LEVEL/floorplan.tcl``                      SS
+scan swap                   ``flow/scan_swap.tcl``                            SS
+placement                   ``flow/place.tcl``                                SS
+scan stitch                 ``flow/scan_stitch.tcl``                          SS
+repair                      ``flow/repair.tcl``, ``flow/vt_cap.tcl``          SS
+detailed placement          ``flow/detail_place.tcl``                         SS
+abstract                    ``flow/abstract.tcl``                             SS
+clock tree                  ``flow/cts.tcl``, ``flow/gondel_map/cts.tcl``     SS, FF
+global and detailed route   ``flow/route.tcl``                                SS, FF
+ECO                         ``flow/eco.tcl``                                  SS, FF
+views                       ``flow/views.tcl``                                SS, TT, FF
+GDS                         ``flow/gds.py``                                   none
+sign-off                    ``make signoff``                                  SS, FF
+==========================  ================================================  ==============
+
+Every layout stage reads the constraints again and fails on a name in them
+that matches nothing, on an unconstrained endpoint other than an input that
+drives nothing (the AXI protection bits), on an illegal macro (orientation,
+grid, pins off their tracks, outside the core or overlapping) and on an
+unconnected supply pin or a broken grid. From detailed placement on, the
+``scan_en`` tree must reach every scan flip-flop through buffers and an even
+number of inverters, with at most 50 loads on any net of the tree.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis maps to the LVT and SRAM libraries at SS with the functional
+constraints, the synthesis dont-use list and the LVT tie cells, and estimates
+wires from the LEF views and the per-layer RC. Registers are kept by name and
+stored without inversion, because the precoder state copies, the table
+replicas and the shadow table are equal from reset on and must not be merged.
+The clock gate instances of the wrapper are kept. The top is synthesized with
+``map_lane`` as a black box.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan scripts size the outline (see `Floorplan of map_lane`_ and
+`Floorplan of gondel_map`_), place the SRAMs and partitions, insert the taps,
+build the supply grid and place the pins, and check each of these. They store
+the placement density in the database for the placement stage. The top reads
+each partition as the abstract and timing model of its placed layout.
+
+Scan swap and scan stitch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan swap rebuilds every ``DFFHQN`` as the ``SDFH`` flip-flop of the same
+drive and threshold voltage, under its own name and in its own placement
+group, and connects ``SE`` to ``scan_en``. ``SDFH`` has ``QN`` only, so the
+chains invert at every stage. Until the chains are stitched each scan input
+hangs on its own flip-flop's output, because an open input would be an
+unconstrained endpoint.
+
+The stitch stage runs after global placement. In the partition a flip-flop
+joins the chain of its stripe (10.5 um from the north). At the top the scan
+ports that no partition uses are shared between the clock domains by their
+flip-flop counts, at least one chain for every 500 flip-flops and the spare
+ports to the domain with the longest chains, and each domain is cut into
+chains from west to east. A chain is ordered by nearest neighbour from its
+``scan_in`` pin, a synchronizer stage is moved from the end of a chain, and the
+stage walks every chain again from ``scan_in`` to ``scan_out``. The tie cells
+that drove ``scan_out`` in the RTL are removed.
+
+Placement, repair and detailed placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement is timing driven at the floorplan's density, with SLVT
+barred. Repair buffers the ports, repairs slew, capacitance and fanout and
+then setup, first without SLVT. Where setup still fails, a second pass may
+only swap cells to SLVT, because a plain second pass made no change once the
+first had given up. The threshold voltage cap then returns SLVT cells to LVT,
+those with the most slack first, wherever their own paths still meet and the
+worst slack holds, and fails the stage above 28%. Detailed placement
+legalizes the cells and mirrors them to shorten wires.
+
+Abstract
+~~~~~~~~
+
+The partition's placed layout is written as an abstract LEF and an SS timing
+model without the port driving cells. The top uses them from its floorplan to
+its detailed placement. Its clock tree stage and every stage after it read the
+views of the routed partition instead.
+
+Clock tree
+~~~~~~~~~~
+
+Both levels build their trees at SS and FF together, with the clock wire
+priced on M5, where the trunks run. The platform's clock wire estimate
+(51.4 ohm/um) is well above M5 (19.3 ohm/um). The tree cells are the LVT clock
+buffers of the set-up. Clock slew is held to 40 ps at SS, which is about 30 ps
+at TT against the sign-off limit of 60 ps. The top read 59.9 ps before this
+target was set (run signoff-01, commit 4427e6b).
+
+In the partition the tree is built from the south-edge pin with ``BUFx16f`` at
+the root and a skew bound of 30 ps, which leaves 70 ps of the 100 ps skew
+limit to repair and routing. Without a bound the builder trades skew for
+slack. Every SRAM clock pin must arrive within 5% of the period (50 ps) of the
+mean arrival at the registers, or its address hold and read-data setup are
+paid for by the registers around it. Setup is then repaired, and hold is
+repaired with a margin of 10 ps, which covers the 4 to 6 ps by which hold
+inside a partition reads worse in flat timing at the top. During hold repair
+every minimum input delay is lowered by 20 ps, because sign-off times input
+hold from the early clock arrival at the reference register, which lies 10 to
+13 ps ahead of the arrival that the router takes at SS.
+
+The partition's mean insertion was 175.0 ps at SS and 105.3 ps at FF (run
+route-01), against limits of 250 ps and 170 ps, and its register skew was
+35.6 ps at SS (run signoff-01).
+
+The top builds its tree to one insertion target (see `Clocks and resets`_).
+The partitions are timed by the views of the routed partition, and every
+clock cell is legalized and timed on global routes, because on placement
+estimates the trunk came out 40 to 55 ps later and the register tree 30 ps
+earlier than on the global routes. The stage builds, in this order:
+
+#. The trunk. It climbs in the gap between the reserved M7 bands that is
+   nearest the partitions' clock pins and holds no supply strap. A
+   ``BUFx12f`` root 2 um above the ``clk`` pin drives one ``BUFx12f`` in the
+   channel 2 um below each partition, and each of these drives a leaf buffer
+   beside its partition's clock pin.
+#. Equal lane paths. A lane that leaves the trunk k channels before the
+   northmost one takes k more buffers in its own channel, at alternate ends
+   half a lane pitch from its pin. Each path then has the cells and about the
+   length of wire of the northmost one, so the lanes stay even at every
+   corner, which delay cells alone do not achieve.
+#. The register tree. Every other ``clk`` load hangs on a root buffer of its
+   own, the clock gates on its net and the free registers behind a second
+   buffer. The SRAM clock pins are taken off before the tree, because the
+   builder would put them on a macro tree clocked well apart from the
+   registers. After it, each SRAM clock pin gets a buffer of its own beside
+   it, of the size of the nearest leaf buffer of its old branch and fed from
+   the same net, so that it stands at the registers' depth without loading a
+   leaf of registers with its large pin. The branches,
+   ``axi_clk`` and ``mon_clk`` are built with a skew bound of 20 ps, half the
+   top's skew limit of 40 ps.
+#. Branch delays. Delay stages bring the lanes to the latest partition pin,
+   the gated and free branches to the latest branch, the register tree to the
+   target and the ``axi_clk`` tree to the same target, judged at SS and FF
+   together. A stage is either a ``BUFx4`` beside the pin, which adds mostly
+   cell delay, or a trunk buffer hopping across the south strip between its
+   SRAMs, which adds wire as well and so scales with the corners as the trunk
+   does. The last delay cell is sized from ``BUFx2`` to ``BUFx6f`` for the
+   nearest fit. Where the registers arrive after the target, the trunk
+   root is delayed first, which moves the target with it.
+#. Repair. Every clock cell is fixed in place and marked don't-touch, the
+   constraints are read again with the tree built, and slew and setup are
+   repaired, with the SLVT pass and cap as in placement. Hold is repaired
+   here with the partition's margin of 10 ps and lowered input delays, so
+   that the prediction after the tree already holds the hold buffers.
+   Repaired only at global route, two of them landed on the path from the
+   core reset synchronizer into ``axi_clk``, whose routed setup then fell
+   39.4 ps below the prediction, together with a tree 22 ps earlier once
+   routed (run signoff-01).
+
+The top's ``clk`` target was 375.9 ps at SS and 230.8 ps at FF after routing
+(run route-02). The stage writes the parasitics of its global routes, from
+which flat timing reads the top before it is routed.
+
+Global and detailed route
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routing layers come from ``flow/LEVEL/layers.tcl``: M2 to M6 for signals
+and the clock in the partition, which leaves M7 and above to the top, and M2
+to M7 for signals and M4 to M7 for the clock at the top, so that the clock
+routes where it was priced. Global routing uses every track. The platform's
+cut of a quarter of the tracks left an overflow at the east end of the SRAM
+rows, where the read data comes down from M5 and M6. Any overflow fails the
+stage.
+
+Timing on the global routes fails the stage when setup is worse than -50 ps
+or hold worse than -20 ps (5% and 2% of the period), because a miss that large
+points back at placement or the tree, which repair here would only cover up.
+Setup is repaired only where it fails. A setup repair ahead of detailed
+routing resizes every cell, met paths too, and at the top that raised the
+slack 75 ps over the prediction after the tree and swapped 900 cells to faster
+threshold voltages. Hold is repaired where it fails, with the margin of 10 ps
+and the lowered input delays.
+
+The rows are filled before detailed routing, because the decap cells draw M1
+inside and the router must route around them. After detailed routing the
+stage checks that no wire lies in the reserved M7 bands, extracts the
+parasitics with the platform's extraction rules and times both corners on them.
+
+ECO
+~~~
+
+The ECO stage reads the routed database and its parasitics. Where setup and
+hold both meet, with the input delays lowered for hold, the routed layout goes
+on unchanged. Otherwise the fill is removed, setup is repaired without moving
+or removing cells and hold is repaired with the 10 ps margin. Only new and
+resized cells are legalized, every net whose pins changed is routed again, the
+rows are filled and the layout is extracted again.
+
+Views and GDS
+~~~~~~~~~~~~~
+
+Each corner's view is written in a session with only that corner's libraries:
+the extracted parasitics and a timing model without the port driving cells.
+The SS session also writes the abstract LEF, the netlist and the constraints
+as signed off. The abstract obstructs every layer that the level uses, and on
+the top's M7 it leaves the reserved bands free. The GDS merge streams the
+final DEF with the kit's layer map and cell layouts, takes the partition's own
+GDS, whose shared cells must match, and keeps the SRAMs as empty cells,
+because the kit has no layout for them. Port pins are drawn on the metal as
+well as on the pin datatype, so that a wire of the level above meets metal at
+the die edge.
+
+``make views`` copies the hand-off files of both levels to
+``build/views/LEVEL/``. ``make model-check`` times each model against its
+routed netlist at SS and FF and fails on a difference above 10 ps in any slack
+or clock latency, the hold margin that the top's repair keeps over the models.
+The models carry no on-chip variation in their delay arcs, which the reader
+applies, and include it in their check arcs.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` rebuilds both levels to GDS and views, ECO stage included,
+runs the sign-off command at the partition and then at the top with the
+limits in ``signoff/``, and then the project's own checks, each with a
+self-test: scan shift through every chain, the four-state reset run, flat
+timing across the levels at SS and FF, utilization, channels, SLVT share,
+clock insertion and skew, stage margins, RC correlation, the drop sum per rail
+and the partition's floorplan. Results are in the README and ``runs/``.
 
 Stage margins
 -------------
