@@ -43,7 +43,10 @@ Outline and pins
 
 The die is 121.824 um wide and 419.280 um tall, 51,078 um2 in run signoff-01
 (commit 4427e6b). Its partitions are 111.024 um by 86.400 um, 9,592 um2 in
-run signoff-01 (commit 252d5e6).
+run signoff-01 (commit 252d5e6). The partition floorplan now places a
+1.104 um channel between its SRAM rows, which gives it 109.728 um by
+87.480 um and the top 120.528 um of width, and no run record of that outline
+exists yet.
 
 ===============================================  ======  ========  ===================================
 ports                                            edge    layer     position
@@ -53,8 +56,7 @@ ports                                            edge    layer     position
 ``dac_code``, ``dac_valid``                      east    M4, M6    level with the partition pins,
                                                                    lane 0 and symbol lane 0 at the
                                                                    north
-``clk``                                          south   M5        centre of the edge, 60.912 um from
-                                                                   the west corner
+``clk``                                          south   M5        centre of the edge
 every other signal                               south   M5        spread along the edge
 ``VDD``, ``VSS``                                 top     M9        straps over the whole block
 ===============================================  ======  ========  ===================================
@@ -83,12 +85,13 @@ layers belong to the block's grid. Supply must enter at bumps placed on the
 M9 straps.
 
 The drop analysis assumes, on each rail, pads of 16 um on a 40 um square
-pitch. VDD pads are centred at x = 20.912, 60.912 and 100.912 um and
-y = 19.775 + 40j um (j = 0 to 9), and each VSS pad lies 4 um east and 20 um
+pitch, centred on the die. The VDD pads stand in three columns 40 um apart,
+the middle one on the vertical centre line, and in as many rows as fit whole
+pads (10 on a die 419.280 um tall). Each VSS pad lies 4 um east and 20 um
 north of a VDD pad. Each pad covers two whole M9 straps of its rail and feeds
-each at four points 4 um apart. The 240 feed points of each rail are listed
-under ``[power]`` in ``signoff/gondel_map.toml``, as the top's floorplan
-places them. The chip's bumps must be at least this dense over the block and
+each at four points 4 um apart. The feed points of each rail are listed under
+``[power]`` in ``signoff/gondel_map.toml``, as the top's floorplan places
+them for the outline in force. The chip's bumps must be at least this dense over the block and
 sit on the same straps, or the analysed drop does not hold.
 
 Clocks
