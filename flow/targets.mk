@@ -59,28 +59,50 @@ ir-sum-selftest:
 	    else echo "ir sum self-test: the raised drop was not caught"; exit 1; fi
 
 # flat timing across the hierarchy, one corner a session
+# The inputs are built only where they are missing, so that an edit to a stage script does not
+# set off a run of the back end.
 FLAT_CORNERS = SS FF
+FLAT_DIR = $(BUILD)/gondel_map/flat
+FLAT_SELFTEST_DIR = $(BUILD)/gondel_map/flat_selftest
 FLAT_INPUTS = $(BUILD)/gondel_map/final/final.def $(BUILD)/map_lane/final/final.def \
     $(foreach corner,$(FLAT_CORNERS),$(BUILD)/gondel_map/views/gondel_map_$(call lowercase,$(corner)).lib \
     $(BUILD)/map_lane/views/map_lane_$(call lowercase,$(corner)).lib)
+FLAT_TIMER = sta -no_init -no_splash -exit
 .PHONY: flat-timing flat-timing-selftest
 
-flat-timing: $(FLAT_INPUTS)
-	@mkdir -p $(BUILD)/gondel_map/flat
-	@status=0; for corner in $(FLAT_CORNERS); do \
-	    CORNER=$$corner BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl $(PNR) -exit -no_init flow/flat_timing.tcl \
-	        > $(BUILD)/gondel_map/flat/flat_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(flat timing|all setup|all hold|ERROR)' $(BUILD)/gondel_map/flat/flat_$$corner.log; done; exit $$status
+# flat_run CORNER DIR SETTINGS
+define flat_run
+CORNER=$(1) BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_DIR=$(2) $(3) $(FLAT_TIMER) flow/flat_timing.tcl \
+    > $(2)/flat_$(1).log 2>&1
+endef
 
-# the partition's parasitics given for the top
-flat-timing-selftest: $(FLAT_INPUTS)
-	@mkdir -p $(BUILD)/gondel_map/flat_selftest
-	@if CORNER=SS BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_DIR=$(BUILD)/gondel_map/flat_selftest \
-	    TOP_SPEF=$(BUILD)/map_lane/views/map_lane_ss.spef $(PNR) -exit -no_init flow/flat_timing.tcl \
-	    > $(BUILD)/gondel_map/flat_selftest/flat.log 2>&1; then \
-	    echo "flat timing self-test: the wrong parasitics were taken"; exit 1; fi
-	@grep '^ERROR' $(BUILD)/gondel_map/flat_selftest/flat.log
-	@echo "flat timing self-test: the wrong parasitics fail as they must"
+flat-timing: $(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS))
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	    $(call flat_run,$$corner,$(FLAT_DIR)) || status=1; \
+	    grep -E '^(flat timing|annotation|boundary nets|host input hold|all setup|all hold|ERROR)' \
+	        $(FLAT_DIR)/flat_$$corner.log; done; exit $$status
+
+# Two bad inputs: the partition's parasitics given for the top, which must be refused, and the
+# partition's parasitics without the net of host_data[5], which leaves that boundary net of
+# every copy partly annotated.
+flat-timing-selftest: $(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS))
+	@rm -rf $(FLAT_SELFTEST_DIR) && mkdir -p $(FLAT_SELFTEST_DIR)/wrong_level $(FLAT_SELFTEST_DIR)/open_net
+	@if $(call flat_run,SS,$(FLAT_SELFTEST_DIR)/wrong_level,TOP_SPEF=$(BUILD)/map_lane/views/map_lane_ss.spef); then \
+	    echo "flat timing self-test: the partition's parasitics were taken for the top"; exit 1; fi
+	@grep -h '^ERROR' $(FLAT_SELFTEST_DIR)/wrong_level/flat_SS.log
+	@grep -q '^ERROR: .* describes .map_lane., not gondel_map' $(FLAT_SELFTEST_DIR)/wrong_level/flat_SS.log || \
+	    { echo "flat timing self-test: the wrong level failed for another reason"; exit 1; }
+	awk '/^\*D_NET/ { block = $$0 "\n"; keep = 1; inside = 1; next } \
+	    inside { block = block $$0 "\n"; if ($$1 == "*P" && $$2 == "host_data[5]") keep = 0; \
+	        if ($$1 == "*END") { if (keep) printf "%s", block; inside = 0 }; next } { print }' \
+	    $(BUILD)/map_lane/views/map_lane_ss.spef > $(FLAT_SELFTEST_DIR)/open_net/map_lane_ss.spef
+	@if $(call flat_run,SS,$(FLAT_SELFTEST_DIR)/open_net,PARTITION_SPEF=$(FLAT_SELFTEST_DIR)/open_net/map_lane_ss.spef); then \
+	    echo "flat timing self-test: the open boundary net was not caught"; exit 1; fi
+	@grep -h -A4 '^ERROR' $(FLAT_SELFTEST_DIR)/open_net/flat_SS.log
+	@grep -Eq '^ERROR: .*(without full parasitics|not stitched)' $(FLAT_SELFTEST_DIR)/open_net/flat_SS.log || \
+	    { echo "flat timing self-test: the open boundary net failed for another reason"; exit 1; }
+	@echo "flat timing self-test: both bad inputs fail as they must"
 
 # whole sign-off
 # Every level is rebuilt as far as its inputs changed, to GDS with the ECO stage, and signed
