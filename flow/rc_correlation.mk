@@ -22,17 +22,20 @@ rc-correlation: $(RC_LAYOUT) $(TECH_DIR)/tech.tcl
 	    grep -h '^ERROR' $(RC_DIR)/rc_correlation.log; \
 	    test ! -f $(RC_DIR)/rc_correlation.txt || cat $(RC_DIR)/rc_correlation.txt; exit $$status
 
-# Two bad copies of the extraction: every capacitance raised by half, which must fail the
-# capacitance bar, and the first net taken out, which must stop the check.
+# Two bad copies of the extraction: every capacitance raised by half and every resistance made
+# four times as large, which must fail the capacitance and register path bars, and the first net
+# taken out, which must stop the check.
 rc-correlation-selftest: $(RC_LAYOUT) $(TECH_DIR)/tech.tcl
 	@rm -rf $(RC_SELFTEST_DIR) && mkdir -p $(RC_SELFTEST_DIR)/scaled $(RC_SELFTEST_DIR)/dropped
-	awk '/^\*D_NET/ { $$3 *= 1.5 } /^\*(CONN|RES|END)/ { cap = 0 } cap && NF >= 3 { $$NF *= 1.5 } /^\*CAP/ { cap = 1 } { print }' \
+	awk '/^\*D_NET/ { $$3 *= 1.5 } /^\*(CONN|RES|END)/ { cap = 0 } /^\*(CONN|CAP|END)/ { res = 0 } \
+	    cap && NF >= 3 { $$NF *= 1.5 } res && NF >= 3 { $$NF *= 4 } /^\*CAP/ { cap = 1 } /^\*RES/ { res = 1 } { print }' \
 	    $(RC_ODB:.odb=.spef) > $(RC_SELFTEST_DIR)/scaled/$(LEVEL).spef
 	awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	    $(RC_ODB:.odb=.spef) > $(RC_SELFTEST_DIR)/dropped/$(LEVEL).spef
 	@$(call rc_check,$(RC_SELFTEST_DIR)/scaled,$(RC_SELFTEST_DIR)/scaled/$(LEVEL).spef); status=$$?; \
-	    cat $(RC_SELFTEST_DIR)/scaled/rc_correlation.txt; \
-	    if [ $$status -ne 0 ] && grep -q '^signal_wire_cap .*FAIL$$' $(RC_SELFTEST_DIR)/scaled/rc_correlation.txt; then \
+	    grep -E '(PASS|FAIL)$$|failed$$' $(RC_SELFTEST_DIR)/scaled/rc_correlation.txt; \
+	    if [ $$status -ne 0 ] && grep -q '^signal_wire_cap .*FAIL$$' $(RC_SELFTEST_DIR)/scaled/rc_correlation.txt && \
+	        grep -q '^register_paths .*FAIL$$' $(RC_SELFTEST_DIR)/scaled/rc_correlation.txt; then \
 	    echo "rc correlation self-test: the scaled extraction fails as it must"; \
 	    else echo "rc correlation self-test: the scaled extraction was not caught"; exit 1; fi
 	@$(call rc_check,$(RC_SELFTEST_DIR)/dropped,$(RC_SELFTEST_DIR)/dropped/$(LEVEL).spef); status=$$?; \
