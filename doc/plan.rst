@@ -275,6 +275,12 @@ Outline
 The outline is fixed at RTL freeze from the measured areas of the frozen RTL.
 The partition's core holds its synthesized cells, the scan flip-flop swap, a
 tenth more for repair and the clock tree, the taps and the eight SRAMs at 53%.
+Its height is two SRAM rows with a channel of 1.104 um between them. Every
+SRAM obstructs all of M4, and wide M4 needs 0.072 um to other metal, so the
+earlier gap of 0.048 um left a spacing marker under each SRAM pair. The
+channel holds both halos of 0.54 um and is a whole number (23) of M4 pin
+pitches, so both rows stay on the pin grid, and the core is narrowed to keep
+the area. The die area stays inside the band of 9,450 to 9,735 um2.
 The top's outline follows from four partitions, three channels of 6 um, the
 side strips and the south strip, which holds the top's cells and its two SRAMs
 at 53%. The floorplan scripts derive these sizes and the sign-off goals hold
@@ -283,8 +289,8 @@ the dies to them.
 ==============  ====================  ====================  ==========================
 level           core (um)             die (um)              planned area
 ==============  ====================  ====================  ==========================
-``map_lane``    108.864 x 84.240      111.024 x 86.400      4,858 um2 of 9,171 um2
-``gondel_map``  119.664 x 416.880     121.824 x 419.280     south strip 53.0% planned
+``map_lane``    107.568 x 85.320      109.728 x 87.480      4,860 um2 of 9,178 um2
+``gondel_map``  118.368 x 422.250     120.528 x 424.410     south strip 52.7% planned
 ==============  ====================  ====================  ==========================
 
 Clocks and resets

@@ -113,10 +113,10 @@ output_ns = [0.0, 0.20]
 # outline at RTL freeze (doc/plan.rst, Outline)
 [[goal]]
 figure = "die_width_um"
-min = 121.82
-max = 121.83
+min = 120.52
+max = 120.53
 
 [[goal]]
 figure = "die_height_um"
-min = 419.27
-max = 419.29
+min = 424.40
+max = 424.42

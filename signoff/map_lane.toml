@@ -64,10 +64,10 @@ reason = "scan chains are stitched by location after global placement, and scan_
 # outline at RTL freeze (doc/plan.rst, Outline)
 [[goal]]
 figure = "die_width_um"
-min = 111.02
-max = 111.03
+min = 109.72
+max = 109.73
 
 [[goal]]
 figure = "die_height_um"
-min = 86.39
-max = 86.41
+min = 87.47
+max = 87.49
