@@ -18,4 +18,9 @@ route-02               gondel_map   route       +94    0      +9     0         0
 bench-02               gondel_map   bench       n/a    n/a    n/a    n/a       n/a    n/a     :doc:`bench-02`
 signoff-01             map_lane     sign-off    +120   0      +8     0         0      2,028   :doc:`signoff-01`
 signoff-01             gondel_map   ECO         +28    0      +9     0         0      n/a     :doc:`signoff-01`
+rtl-01                 gondel_map   RTL         n/a    n/a    n/a    n/a       n/a    n/a     :doc:`rtl-01`
+bench-03               gondel_map   bench       n/a    n/a    n/a    n/a       n/a    n/a     :doc:`bench-03`
+mutants-01             map_lane     mutants     n/a    n/a    n/a    n/a       n/a    n/a     :doc:`mutants-01`
+views-01               map_lane     views       +133   0      +8     n/a       n/a    n/a     :doc:`views-01`
+views-01               gondel_map   views       +28    0      +9     n/a       n/a    n/a     :doc:`views-01`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
