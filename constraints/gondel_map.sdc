@@ -17,11 +17,23 @@ foreach name {fakeram7_256x32 fakeram_256x64} {
 # The bounds name the crossing's own registers, so that any other path between the two clocks
 # is timed as an ordinary path and shows up.
 set core_period [get_property [get_clocks clk] period]
+# A reader may keep the brackets of a flat register name escaped, so the first synchronizer
+# stage is picked by its name rather than by a bracket in the pattern.
+proc first_stages {pattern} {
+    set cells {}
+    foreach cell [get_cells $pattern] {
+        if {[regexp {stage\\?\[0\\?\]} [get_full_name $cell]]} { lappend cells $cell }
+    }
+    return $cells
+}
 set fifo_write_side [get_cells {u_sample_fifo.write_gray* u_sample_fifo.drop_gray* u_sample_fifo.entry*}]
-set fifo_read_capture [get_cells {u_sample_fifo.u_write_sync.stage\[0\]* u_sample_fifo.u_drop_sync.stage\[0\]* u_sample_fifo.read_data*}]
-set fifo_read_side [get_cells {u_sample_fifo.read_gray*}]
-set fifo_write_capture [get_cells {u_sample_fifo.u_read_sync.stage\[0\]*}]
+set fifo_read_capture [concat [first_stages u_sample_fifo.u_write_sync.stage*] [first_stages u_sample_fifo.u_drop_sync.stage*] \
+    [get_cells u_sample_fifo.read_data*]]
+set fifo_read_side [get_cells u_sample_fifo.read_gray*]
+set fifo_write_capture [first_stages u_sample_fifo.u_read_sync.stage*]
+# mon_clk side of the FIFO to its clk side, pointers and words
 set_max_delay $core_period -ignore_clock_latency -from $fifo_write_side -to $fifo_read_capture
+# clk side of the FIFO to its mon_clk side, read pointer
 set_max_delay $core_period -ignore_clock_latency -from $fifo_read_side -to $fifo_write_capture
 # Hold has no meaning between unrelated clocks; the bounds above stay.
 set_false_path -hold -from $fifo_write_side -to $fifo_read_capture

@@ -15,11 +15,53 @@ report_corners eco_start
 
 set folder $build/$level/eco
 file mkdir $folder
+set block [ord::get_db_block]
+
+# clock insertion trim
+# The top balances its register tree on global routes, which price clock wires above what
+# they extract to, so the routed tree lands 8 to 15 ps earlier than aimed. One buffer at the
+# tree's root, the root itself or a delay cell ahead of it, is resized here on the extracted
+# parasitics, where that brings the mean arrival at SS and FF nearer the partitions' insertion.
+set trim_cell ""
+if {[file exists flow/$level/clocks.tcl]} {
+    source flow/$level/clocks.tcl
+    set lanes [partition_clock_pins]
+    set register_sinks [clock_sinks clk]
+    proc insertion_miss {} {
+        global corners register_sinks
+        tcl::mathfunc::max {*}[lmap corner $corners { expr {abs([target $corner] - [mean_arrival $register_sinks clk $corner])} }]
+    }
+    set start [insertion_miss]
+    set best $start
+    foreach inst [$block getInsts] {
+        if {![string match clk_registers* [$inst getName]]} continue
+        set name [$inst getName]
+        set original [[$inst getMaster] getName]
+        $inst setDoNotTouch 0
+        unset_dont_touch [get_cells $name]
+        foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12f} {
+            replace_cell $name ${size}_ASAP7_75t_L
+            set miss [insertion_miss]
+            if {$miss < $best - 1.0} {
+                set best $miss
+                set trim_cell [$inst getName]
+                set trim_master ${size}_ASAP7_75t_L
+            }
+        }
+        replace_cell $name $original
+        set_dont_touch [get_cells $name]
+        $inst setDoNotTouch 1
+    }
+    puts [format "eco: clk insertion off its target by up to %.1f ps, %.1f ps with %s" $start $best \
+        [expr {$trim_cell eq "" ? "no change" : "$trim_cell as $trim_master"}]]
+}
+
 set hold_margin 10
 tighten_input_hold
 set hold [worst_slack -min]
 tree_constraints $parasitics
-if {[worst_slack -max] >= 0 && $hold >= 0} {
+set setup [worst_slack -max]
+if {$setup >= 0 && $hold >= 0 && $trim_cell eq ""} {
     puts "eco: no setup or hold violation on the routed layout, which goes on unchanged"
     foreach kind {odb def v spef} {
         file copy -force $build/$level/route/$level.$kind $folder/$level.$kind
@@ -33,7 +75,6 @@ if {[worst_slack -max] >= 0 && $hold >= 0} {
 
 # edits
 # Only new and resized cells may move. Every other cell is locked while they are legalized.
-set block [ord::get_db_block]
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
@@ -50,9 +91,20 @@ set pins_before [net_pins]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_cell_moves -skip_buffer_removal
-tighten_input_hold
-repair_timing -hold -hold_margin $hold_margin
+if {$trim_cell ne ""} {
+    set inst [$block findInst $trim_cell]
+    $inst setDoNotTouch 0
+    unset_dont_touch [get_cells $trim_cell]
+    replace_cell $trim_cell $trim_master
+    set_dont_touch [get_cells $trim_cell]
+    $inst setDoNotTouch 1
+}
+# A trim alone repairs nothing, since repair to the margin would touch paths that meet.
+if {$setup < 0} { repair_timing -setup -skip_cell_moves -skip_buffer_removal }
+if {$hold < 0} {
+    tighten_input_hold
+    repair_timing -hold -hold_margin $hold_margin
+}
 
 set locked {}
 set touched {}
