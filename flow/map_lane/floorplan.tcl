@@ -213,13 +213,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M5 straps cross every 8.36 um SRAM at least once, over its M4 supply pins. At a 5.4 um
-# pitch the rails just east of the SRAM block were fed from one side only and the drop
-# read 0.52% against 0.5%, so the M5 pitch is halved.
+# M5 straps cross every 8.36 um SRAM at least once, over its M4 supply pins. The rails of the
+# 2.9 um row pieces in the channels between SRAM columns must be fed from both ends. At a
+# 2.7 um pitch a clock root buffer at the far end of such a rail drew its current along
+# 2.5 um of M2, and the drop read 0.61% against 0.5%, so the pitch is 1.35 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
