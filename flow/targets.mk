@@ -139,6 +139,7 @@ own-checks:
 	@$(call own_step,stage_margins_gondel_map,$(MAKE) --no-print-directory stage-margins stage-margins-selftest LEVEL=gondel_map)
 	@$(call own_step,rc_correlation,$(MAKE) --no-print-directory rc-correlation rc-correlation-selftest LEVEL=map_lane)
 	@$(call own_step,ir_sum,$(MAKE) --no-print-directory ir-sum ir-sum-selftest)
+	@$(call own_step,model_check,$(MAKE) --no-print-directory model-check model-check-selftest)
 	@$(call own_step,floorplan_map_lane,$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest LEVEL=map_lane CHECK_STAGE=eco)
 	@awk '{ if ($$2 == "passed") passed++; else { failed++; names = names " " $$1 } } \
 	    END { printf "%d passed, %d failed%s\n", passed, failed, failed ? ":" names : ""; exit failed > 0 }' $(OWN_DIR)/steps.txt
