@@ -378,6 +378,41 @@ partition ports                                  input      output      derivati
 ``cfg_cb_rdata``, ``cfg_cb_rvalid``, ``tap_*``              600 ps      370 um of M7 and top register
 ===============================================  =========  ==========  ======================================
 
+Timing exceptions
+-----------------
+
+Every exception of both levels is listed here. Each bounds a crossing or
+selects a mode, and none stands inside one clock. The endpoint counts are
+those that the sign-off timer reports for each exception at SS on the routed
+top (run signoff-02).
+
+=====  ==================================  ============================  =========  ===========================================
+mode   exception                           from, to                      endpoints  reason
+=====  ==================================  ============================  =========  ===========================================
+both   max delay 1.0 ns, no clock latency  FIFO write side (``mon_clk``  26         Gray pointers and the FIFO words they
+                                           Gray pointers, entries) to                 qualify arrive whole within a core cycle
+                                           first sync stages and
+                                           ``read_data``
+both   max delay 1.0 ns, no clock latency  ``read_gray`` to the first    4          the read pointer reaches the write side
+                                           ``mon_clk`` sync stage                     within a core cycle
+both   false path, hold only               the two crossings above       26, 4      the clocks are asynchronous, so hold has
+                                                                                      no launch edge to refer to
+func   max delay 1.0 ns, no clock latency  ``rst_n``, ``axi_rst_n``,     22         the pins feed only three-stage reset
+                                           ``mon_rst_n``                              synchronizers
+shift  same                                same                          1,394      in shift mode the synchronizers pass the
+                                                                                      pins to every reset net
+both   false path, hold only               the three reset pins          22, 1,394  asynchronous pins, no launch edge
+func   case analysis 0                     ``scan_mode``, ``scan_en``    n/a        functional mode
+shift  case analysis 1                     ``scan_mode``, ``scan_en``    n/a        chains shifting, gates open, resets
+                                                                                      bypassed
+=====  ==================================  ============================  =========  ===========================================
+
+The crossing bounds name the FIFO's own registers, so any other path between
+``clk`` and ``mon_clk`` is timed as an ordinary path and fails visibly. The
+partition has only the two case analyses of its modes. The scan chains are
+timed on the clock of their registers, which the top constraints find by
+tracing each chain's ports to its first and last register.
+
 Power and drop
 --------------
 
