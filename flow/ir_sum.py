@@ -28,17 +28,39 @@ def drops(path):
     return rails
 
 
+def figure(path, name):
+    with open(path) as report:
+        figures = json.load(report)["figures"]
+    if name not in figures:
+        raise ValueError(f"{path} has no figure {name}; run its power check too")
+    return float(figures[name])
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reports", nargs="+", help="report.json of each level's whole run")
+    parser.add_argument("reports", nargs="+", help="report.json of each level's whole run, the partition first")
+    parser.add_argument("--copies", type=int, default=0, help="copies of the first report's block in the last one's layout")
     args = parser.parse_args()
     try:
         levels = [(path, drops(path)) for path in args.reports]
+        if args.copies:
+            if len(args.reports) < 2:
+                raise ValueError("--copies needs the partition's report and the top's")
+            block, top = args.reports[0], args.reports[-1]
+            logic = figure(block, "power_mw") - figure(block, "macro_power_mw")
+            counted = figure(top, "macro_power_mw")
     except (OSError, ValueError, KeyError) as error:
         print(f"ir sum: cannot run: {error}")
         return 1
-    rails = sorted(set().union(*[set(rails) for _, rails in levels]))
     failed = 0
+    # A top whose run found no power for its partitions counts them at nothing and still passes its drop.
+    if args.copies:
+        least = args.copies * logic
+        verdict = "PASS" if counted >= least else "FAIL"
+        failed += verdict == "FAIL"
+        print(f"power macros {counted:.1f} mW at the top (at least {args.copies} x {logic:.1f} mW"
+              f" of partition logic)  {verdict}")
+    rails = sorted(set().union(*[set(rails) for _, rails in levels]))
     for rail in rails:
         parts = []
         for path, values in levels:

@@ -1,6 +1,7 @@
 # own checks of the targets that sign-off does not judge
 TARGETS_ENV = LEVEL=$(LEVEL) PARTITIONS="$(PARTITIONS_$(LEVEL))" BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl
 SIGNOFF_REPORTS = $(BUILD)/signoff/map_lane/report.json $(BUILD)/signoff/gondel_map/report.json
+PARTITION_COPIES = 4
 
 .PHONY: check-targets check-targets-selftest stage-margins stage-margins-selftest ir-sum ir-sum-selftest
 
@@ -41,9 +42,9 @@ stage-margins-selftest:
 	    else echo "stage margins self-test: the shifted slacks were not caught"; exit 1; fi
 
 ir-sum:
-	python3 flow/ir_sum.py $(SIGNOFF_REPORTS)
+	python3 flow/ir_sum.py --copies $(PARTITION_COPIES) $(SIGNOFF_REPORTS)
 
-# each level's VDD drop raised to 1.6%
+# each level's VDD drop raised to 1.6%, then a top that counts its partitions at nothing
 ir-sum-selftest:
 	@mkdir -p $(BUILD)/ir_sum_selftest
 	for level in map_lane gondel_map; do \
@@ -52,11 +53,22 @@ ir-sum-selftest:
 	        [item.update(text=re.sub(r"^[0-9.]+ %", "1.6 %", item["text"])) for item in items if item["name"] == "drop/VDD"]; \
 	        json.dump(report, open(sys.argv[2], "w"))' \
 	        $(BUILD)/signoff/$$level/report.json $(BUILD)/ir_sum_selftest/$$level.json || exit 1; done
-	python3 flow/ir_sum.py $(BUILD)/ir_sum_selftest/map_lane.json $(BUILD)/ir_sum_selftest/gondel_map.json \
+	python3 flow/ir_sum.py --copies $(PARTITION_COPIES) $(BUILD)/ir_sum_selftest/map_lane.json $(BUILD)/ir_sum_selftest/gondel_map.json \
 	    > $(BUILD)/ir_sum_selftest/sum.txt; status=$$?; cat $(BUILD)/ir_sum_selftest/sum.txt; \
 	    if [ $$status -ne 0 ] && grep -q '^VDD .*FAIL$$' $(BUILD)/ir_sum_selftest/sum.txt; then \
 	    echo "ir sum self-test: the raised drop fails as it must"; \
 	    else echo "ir sum self-test: the raised drop was not caught"; exit 1; fi
+	python3 -c 'import json, sys; block = json.load(open(sys.argv[1])); top = json.load(open(sys.argv[2])); \
+	    top["figures"]["macro_power_mw"] -= int(sys.argv[4]) * block["figures"]["power_mw"]; \
+	    json.dump(top, open(sys.argv[3], "w"))' \
+	    $(BUILD)/signoff/map_lane/report.json $(BUILD)/signoff/gondel_map/report.json \
+	    $(BUILD)/ir_sum_selftest/gondel_map_unpowered.json $(PARTITION_COPIES) || exit 1
+	python3 flow/ir_sum.py --copies $(PARTITION_COPIES) $(BUILD)/signoff/map_lane/report.json \
+	    $(BUILD)/ir_sum_selftest/gondel_map_unpowered.json > $(BUILD)/ir_sum_selftest/unpowered.txt; status=$$?; \
+	    cat $(BUILD)/ir_sum_selftest/unpowered.txt; \
+	    if [ $$status -ne 0 ] && grep -q '^power .*FAIL$$' $(BUILD)/ir_sum_selftest/unpowered.txt; then \
+	    echo "ir sum self-test: the top without partition power fails as it must"; \
+	    else echo "ir sum self-test: the top without partition power was not caught"; exit 1; fi
 
 # flat timing across the hierarchy, one corner a session
 # The inputs are built only where they are missing, so that an edit to a stage script does not
