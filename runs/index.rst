@@ -23,4 +23,7 @@ bench-03               gondel_map   bench       n/a    n/a    n/a    n/a       n
 mutants-01             map_lane     mutants     n/a    n/a    n/a    n/a       n/a    n/a     :doc:`mutants-01`
 views-01               map_lane     views       +133   0      +8     n/a       n/a    n/a     :doc:`views-01`
 views-01               gondel_map   views       +28    0      +9     n/a       n/a    n/a     :doc:`views-01`
+power-01               gondel_map   sign-off    n/a    n/a    n/a    n/a       n/a    n/a     :doc:`power-01`
+flat-01                gondel_map   flat        +53    0      +12    n/a       n/a    n/a     :doc:`flat-01`
+rc-01                  map_lane     RC corr.    +123   0      n/a    n/a       n/a    n/a     :doc:`rc-01`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
