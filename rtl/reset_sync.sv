@@ -17,6 +17,11 @@ module reset_sync (
     .q  (synced_n)
   );
 
-  assign reset_out_n = scan_mode ? reset_in_n : synced_n;
+  // The bypass is kept as a net of its own, so that synthesis cannot fold the pin into the
+  // logic behind it, where functional mode no longer cuts the pin off.
+  (* keep *) logic bypassed_n;
+
+  assign bypassed_n = scan_mode ? reset_in_n : synced_n;
+  assign reset_out_n = bypassed_n;
 
 endmodule
