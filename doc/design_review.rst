@@ -38,11 +38,11 @@ R7  Error sums are never cleared, and           high      The scan clears each e
     sums.                                                  each enable of adaptation.
 R8  The drop split of 1.0% in the partition     high      Split 0.5% in the partition and 2.5% at     drop analysis of the sign-off run at both
     and 2.0% at the top fails at the top with              the top. Bumps at most 40 um apart on       levels and their sum per rail
-    the stated bump pitch.                                 each rail, feed spread under each bump.     (``make ir-sum``, run signoff-01)
+    the stated bump pitch.                                 each rail, feed spread under each bump.     (``make ir-sum``, run signoff-02)
 R9  The top's own ``clk`` sinks have no         high      One insertion target for every ``clk``      flat timing across the hierarchy at SS
     insertion target, so host inputs miss                  sink at the top, equal to the arrival at    and FF (``make flat-timing``); insertion
     hold at FF or ``axi_clk`` arrives early                the partition registers. The ``axi_clk``    and skew items of ``make check-targets``
-    at the 2:1 handover.                                   tree is built to the same insertion.        (run signoff-01)
+    at the 2:1 handover.                                   tree is built to the same insertion.        (run signoff-02)
 S1  Codebook SRAMs rotated by 90 degrees        high      SRAMs upright in two rows of four, only     floorplan check of macro orientation in
     turn their fins and gates across those of              R0, MX, MY and R180. Stripes, outline and   the flow
     every other device, which a FinFET process             top stack derived again.

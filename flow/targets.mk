@@ -121,6 +121,7 @@ flat-timing-selftest: $(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS))
 # off at its own level before the top. The project's own checks and their self-tests follow.
 # Each step runs even after one has failed, and the summary lists all of them.
 SIGNOFF_CORES = 12
+SIGNOFF_FLAGS ?=
 OWN_DIR = $(BUILD)/own_checks
 .PHONY: signoff own-checks
 
@@ -134,9 +135,9 @@ endef
 signoff:
 	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR) && : > $(OWN_DIR)/steps.txt
 	@$(call own_step,build_map_lane,$(MAKE) --no-print-directory final views LEVEL=map_lane)
-	@$(call own_step,signoff_map_lane,signoff run signoff/map_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/map_lane)
+	@$(call own_step,signoff_map_lane,signoff run signoff/map_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/map_lane)
 	@$(call own_step,build_gondel_map,$(MAKE) --no-print-directory final views LEVEL=gondel_map)
-	@$(call own_step,signoff_gondel_map,signoff run signoff/gondel_map.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map)
+	@$(call own_step,signoff_gondel_map,signoff run signoff/gondel_map.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map)
 	@$(MAKE) --no-print-directory own-checks OWN_KEEP=1
 
 own-checks:
