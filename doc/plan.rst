@@ -397,11 +397,11 @@ both   max delay 1.0 ns, no clock latency  ``read_gray`` to the first    4      
                                            ``mon_clk`` sync stage                     within a core cycle
 both   false path, hold only               the two crossings above       26, 4      the clocks are asynchronous, so hold has
                                                                                       no launch edge to refer to
-func   max delay 1.0 ns, no clock latency  ``rst_n``, ``axi_rst_n``,     22         the pins feed only three-stage reset
+func   max delay 1.0 ns, no clock latency  ``rst_n``, ``axi_rst_n``,     8          the pins feed only three-stage reset
                                            ``mon_rst_n``                              synchronizers
 shift  same                                same                          1,394      in shift mode the synchronizers pass the
                                                                                       pins to every reset net
-both   false path, hold only               the three reset pins          22, 1,394  asynchronous pins, no launch edge
+both   false path, hold only               the three reset pins          8, 1,394   asynchronous pins, no launch edge
 func   case analysis 0                     ``scan_mode``, ``scan_en``    n/a        functional mode
 shift  case analysis 1                     ``scan_mode``, ``scan_en``    n/a        chains shifting, gates open, resets
                                                                                       bypassed

@@ -1,5 +1,5 @@
 Closure 01: layout, clocks, constraints and estimates after RTL freeze
-=====================================================================
+======================================================================
 
 These runs took both levels from the state of signoff-01 to that of
 signoff-02. Each change below was judged on a full rerun of the flow, which

@@ -26,4 +26,8 @@ views-01               gondel_map   views       +28    0      +9     n/a       n
 power-01               gondel_map   sign-off    n/a    n/a    n/a    n/a       n/a    n/a     :doc:`power-01`
 flat-01                gondel_map   flat        +53    0      +12    n/a       n/a    n/a     :doc:`flat-01`
 rc-01                  map_lane     RC corr.    +123   0      n/a    n/a       n/a    n/a     :doc:`rc-01`
+closure-01             both         ECO         +50    0      +11    0         0      n/a     :doc:`closure-01`
+rtl-02                 gondel_map   RTL         n/a    n/a    n/a    n/a       n/a    n/a     :doc:`rtl-02`
+signoff-02             map_lane     sign-off    +139   0      +10    0         0      2,070   :doc:`signoff-02`
+signoff-02             gondel_map   sign-off    +59    0      +11    0         0      2,510   :doc:`signoff-02`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================

@@ -1,19 +1,19 @@
 name,figure,value
 gondel_map,bench_cycles,10833
 gondel_map,bench_lane_bits_per_cycle,176
-gondel_map,cell_area_um2,2542.74
+gondel_map,cell_area_um2,2509.71
 gondel_map,core_area_um2,49952.5
 gondel_map,die_area_um2,51153.3
-gondel_map,excepted_endpoints,2952
+gondel_map,excepted_endpoints,2924
 gondel_map,exceptions,10
-gondel_map,hold_slack_ns,0.010203
+gondel_map,hold_slack_ns,0.010665
 gondel_map,max_delays_ns,11
 gondel_map,period_ns,1
-gondel_map,power_mw,86.276
-gondel_map,setup_slack_ns,0.024131
-gondel_map,synth_cells,9187
+gondel_map,power_mw,85.9353
+gondel_map,setup_slack_ns,0.05887
+gondel_map,synth_cells,9290
 gondel_map,timed_endpoints,15133
-gondel_map,wire_length_um,174610
+gondel_map,wire_length_um,171649
 map_lane,bench_cycles,10833
 map_lane,bench_lane_bits_per_cycle,176
 map_lane,cell_area_um2,2069.73
