@@ -39,19 +39,21 @@ set_max_delay $core_period -ignore_clock_latency -from $fifo_read_side -to $fifo
 set_false_path -hold -from $fifo_write_side -to $fifo_read_capture
 set_false_path -hold -from $fifo_read_side -to $fifo_write_capture
 
-# reset pins
-# Each reset pin only feeds three-stage synchronizers, in shift mode also the reset nets
-# behind the bypass. The bound keeps pin to first stage within one core clock period.
-set reset_pins [get_ports {rst_n axi_rst_n mon_rst_n}]
-# The input delay only gives each pin a launch clock, so that the timer counts the
-# synchronizer inputs as constrained. The bound below replaces its setup check.
-set_input_delay 0 -clock clk $reset_pins
-set_max_delay $core_period -ignore_clock_latency -from $reset_pins
-# The resets are asynchronous at the pins, so a hold check has no launch edge to refer to.
-set_false_path -hold -from $reset_pins
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# reset pins
+# Each reset pin only feeds three-stage synchronizers, in shift mode also the reset nets
+# behind the bypass. The bound keeps pin to first stage within one core clock period. It is
+# launched from the register nearest the mean clk arrival and captured with the first stage's
+# own latency, so the bound counts the data path alone, as a port budget does, and a timing
+# model of the level can carry it as a setup arc. It ends at registers, because in functional
+# mode the bypass gates stop the pin's paths at their inputs, where nothing is checked.
+set reset_pins [get_ports {rst_n axi_rst_n mon_rst_n}]
+set_input_delay 0 {*}$outside $reset_pins
+set_max_delay $core_period -from $reset_pins -to [all_registers]
+# The resets are asynchronous at the pins, so a hold check has no launch edge to refer to.
+set_false_path -hold -from $reset_pins
 
 # host link, west edge
 set host_inputs [get_ports {host_valid[*] host_data[*]}]

@@ -150,8 +150,10 @@ reset          minimum low time
 =============  =====================
 
 Each reset pin feeds only three-stage synchronizers, and the block bounds the
-path from the pin to the first stage to one ``clk`` period. What each reset
-does alone is specified in :doc:`interface`.
+path from the pin to the first stage to one ``clk`` period, counted from the
+clock arrival at the port registers as the port budgets are. The timing model
+holds it as a setup arc of each reset pin. What each reset does alone is
+specified in :doc:`interface`.
 
 Scan
 ----
@@ -199,11 +201,12 @@ The timing views are extracted models of the routed block, with these limits:
   every path through an SRAM is an estimate in every view.
 * Timing was repaired and signed off at SS and FF only. The TT view is
   written but not checked.
-* Two timers read different slacks on the nets that cross a partition edge
-  (run route-02), which was not settled.
+* Flat timing reads the netlists and parasitics of both levels in the
+  sign-off timer, with every net that crosses a partition edge stitched from
+  the top's SPEF and each copy's own (run flat-01).
 * ``make model-check`` compares each model with its routed netlist at SS and
-  FF and allows 10 ps in any slack or clock latency. No run record gives its
-  result yet.
+  FF and allows 10 ps in any slack or clock latency. Both levels pass at both
+  corners (runs views-02 and release-1.0).
 
 Results
 -------

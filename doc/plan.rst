@@ -384,7 +384,13 @@ Timing exceptions
 Every exception of both levels is listed here. Each bounds a crossing or
 selects a mode, and none stands inside one clock. The endpoint counts are
 those that the sign-off timer reports for each exception at SS on the routed
-top (run signoff-02).
+top (run signoff-02, and run views-02 for the reset pins).
+
+The reset bound is launched at the same register as the port budgets and
+captured with the first stage's own clock latency, so it bounds the data path
+from the pin, and the top's timing model carries it as an ordinary setup arc.
+It ends at registers, because in functional mode the reset bypass gates stop
+the pins' paths at their inputs, where nothing is checked.
 
 =====  ==================================  ============================  =========  ===========================================
 mode   exception                           from, to                      endpoints  reason
@@ -397,11 +403,12 @@ both   max delay 1.0 ns, no clock latency  ``read_gray`` to the first    4      
                                            ``mon_clk`` sync stage                     within a core cycle
 both   false path, hold only               the two crossings above       26, 4      the clocks are asynchronous, so hold has
                                                                                       no launch edge to refer to
-func   max delay 1.0 ns, no clock latency  ``rst_n``, ``axi_rst_n``,     8          the pins feed only three-stage reset
-                                           ``mon_rst_n``                              synchronizers
-shift  same                                same                          1,394      in shift mode the synchronizers pass the
+func   max delay 1.0 ns, launched at the  ``rst_n``, ``axi_rst_n``,     5          the pins feed only three-stage reset
+       register nearest the mean ``clk``   ``mon_rst_n`` to registers                 synchronizers
+       arrival
+shift  same                                same                          1,393      in shift mode the synchronizers pass the
                                                                                       pins to every reset net
-both   false path, hold only               the three reset pins          8, 1,394   asynchronous pins, no launch edge
+both   false path, hold only               the three reset pins          5, 1,394   asynchronous pins, no launch edge
 func   case analysis 0                     ``scan_mode``, ``scan_en``    n/a        functional mode
 shift  case analysis 1                     ``scan_mode``, ``scan_en``    n/a        chains shifting, gates open, resets
                                                                                       bypassed

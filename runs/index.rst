@@ -30,4 +30,5 @@ closure-01             both         ECO         +50    0      +11    0         0
 rtl-02                 gondel_map   RTL         n/a    n/a    n/a    n/a       n/a    n/a     :doc:`rtl-02`
 signoff-02             map_lane     sign-off    +139   0      +10    0         0      2,070   :doc:`signoff-02`
 signoff-02             gondel_map   sign-off    +59    0      +11    0         0      2,510   :doc:`signoff-02`
+views-02               gondel_map   views       +43    0      +11    n/a       n/a    n/a     :doc:`views-02`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
