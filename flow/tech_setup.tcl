@@ -75,6 +75,31 @@ foreach corner {SS TT FF} {
     dict set lib_files $corner $files
 }
 
+# SRAM views without power
+# Sign-off gives each SRAM the specification's power at full read rate, which adds to what its
+# Liberty view holds. These copies drop the view's internal and leakage power, so that the
+# specification's figure stands alone. The flow itself reads the kit's views.
+foreach name $macros {
+    set in [open [kit_file $lib_dir/$name.lib]]
+    set text [read $in]
+    close $in
+    set kept {}
+    set skip 0
+    foreach line [split $text \n] {
+        if {!$skip && [regexp {^\s*internal_power\s*\(\s*\)\s*\{} $line]} { set skip 1 }
+        if {$skip} {
+            incr skip [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            if {$skip == 1} { set skip 0 }
+            continue
+        }
+        regsub {^(\s*cell_leakage_power\s*:\s*)[0-9.eE+-]+} $line {\10} line
+        lappend kept $line
+    }
+    set copy [open $out/lib/$name.no_power.lib w]
+    puts -nonewline $copy [join $kept \n]
+    close $copy
+}
+
 # dont-use
 set platform_dont_use {}
 set channel [open [kit_file $platform/config.mk]]

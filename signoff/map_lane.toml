@@ -6,12 +6,20 @@ synth = "build/map_lane/synth/synth.v"
 def = "build/map_lane/final/final.def"
 gds = "build/map_lane/final/final.gds"
 
+# The SRAMs' views without power (written by the technology set-up), so that the power below
+# stands for each SRAM alone.
 [[macro]]
 name = "fakeram7_256x32"
+lib = "build/tech/lib/fakeram7_256x32.no_power.lib"
 
 # the top's SRAM, simulated by the top-level testbench around the partition
 [[macro]]
 name = "fakeram_256x64"
+lib = "build/tech/lib/fakeram_256x64.no_power.lib"
+
+# each SRAM at the specification's figure for full read rate
+[power]
+macro_mw.fakeram7_256x32 = 1.2
 
 [[mode]]
 name = "func"
