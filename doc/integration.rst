@@ -41,12 +41,9 @@ datatype and on the metal.
 Outline and pins
 ----------------
 
-The die is 121.824 um wide and 419.280 um tall, 51,078 um2 in run signoff-01
-(commit 4427e6b). Its partitions are 111.024 um by 86.400 um, 9,592 um2 in
-run signoff-01 (commit 252d5e6). The partition floorplan now places a
-1.104 um channel between its SRAM rows, which gives it 109.728 um by
-87.480 um and the top 120.528 um of width, and no run record of that outline
-exists yet.
+The die is 120.528 um wide and 424.410 um tall, 51,153 um2, and its
+partitions are 109.728 um by 87.480 um, 9,599 um2, with a 1.104 um channel
+between the partition's SRAM rows (run release-1.0, commit 3e8005d).
 
 ===============================================  ======  ========  ===================================
 ports                                            edge    layer     position
@@ -110,9 +107,9 @@ at the block's pins. The constraints create ``axi_clk`` on its pin with the
 same origin as ``clk``, and the paths between the two are timed as
 synchronous, with no synchronizer. An offset between the two pins therefore
 adds to the skew across the 2:1 handover. The smallest handover slacks in
-flat timing were +32.0 ps (hold from ``axi_clk`` to ``clk``) and +44.4 ps
-(hold from ``clk`` to ``axi_clk``) at FF, and +130.2 ps (setup from
-``axi_clk`` to ``clk``) at SS (run route-02). No limit for the offset has been
+flat timing were +34.5 ps (hold from ``axi_clk`` to ``clk``) and +38.5 ps
+(hold from ``clk`` to ``axi_clk``) at FF, and +129.1 ps (setup from
+``axi_clk`` to ``clk``) at SS (run release-1.0, commit 3e8005d). No limit for the offset has been
 set.
 
 Inside the block every ``clk`` and ``axi_clk`` register is clocked at one
@@ -120,16 +117,16 @@ insertion target, the mean arrival at the partitions' registers. The timing
 views carry it as the latency of the clock pins, so the chip's tree must
 balance the block's clock pins, not its registers.
 
-=====================================  ===============  ===============  ==============
-figure                                 SS               FF               run
-=====================================  ===============  ===============  ==============
-insertion target, ``clk`` pin to the   375.9 ps         230.8 ps         route-02
+=====================================  ===============  ===============  ======================
+figure                                 SS               FF               run, commit
+=====================================  ===============  ===============  ======================
+insertion target, ``clk`` pin to the   407.6 ps         244.6 ps         release-1.0, 3e8005d
 partitions' registers (estimate)
-top registers against the target,      +13.9 ps         -5.9 ps          signoff-01,
-``clk`` (estimate)                                                       252d5e6
-top registers against the target,      +4.8 ps          -12.5 ps         signoff-01,
-``axi_clk`` (estimate)                                                   252d5e6
-=====================================  ===============  ===============  ==============
+top registers against the target,      +2.9 ps          -2.8 ps          release-1.0, 3e8005d
+``clk`` (estimate)
+top registers against the target,      +1.4 ps          -6.6 ps          release-1.0, 3e8005d
+``axi_clk`` (estimate)
+=====================================  ===============  ===============  ======================
 
 The target is the arrival at each partition's clock pin plus the latency in
 the partition's timing model, so it is an estimate. Every input, clock pins
@@ -196,7 +193,7 @@ The timing views are extracted models of the routed block, with these limits:
   same in the three views.
 * The top's view is built on the partition's timing model, not its netlist.
   Flat timing with the netlists and parasitics of both levels is the check
-  across the levels (run signoff-01).
+  across the levels (run release-1.0).
 * The SRAM models are typical only and carry a 10% derate at every corner, so
   every path through an SRAM is an estimate in every view.
 * Timing was repaired and signed off at SS and FF only. The TT view is
@@ -211,19 +208,20 @@ The timing views are extracted models of the routed block, with these limits:
 Results
 -------
 
-=============================  ==============================  ====================
+=============================  ==============================  ======================
 figure                         value                           run, commit
-=============================  ==============================  ====================
-setup at SS (estimate)         +54.7 ps                        signoff-01, 4427e6b
-hold (estimate)                +26.6 ps SS, +8.2 ps FF         signoff-01, 4427e6b
-flat timing, setup             +28.2 ps SS, +296.2 ps FF       signoff-01, 252d5e6
-flat timing, hold              +27.4 ps SS, +7.9 ps FF         signoff-01, 252d5e6
-clock slew                     59.9 ps (limit 60 ps)           signoff-01, 4427e6b
-power, workload (estimate)     125.7 mW                        signoff-01, 4427e6b
-static drop, top (estimate)    1.68% VDD, 1.26% VSS            signoff-01, 4427e6b
-static drop, both levels       1.97% VDD, 1.59% VSS            signoff-01, 4427e6b
+=============================  ==============================  ======================
+setup at SS (estimate)         +54.0 ps                        release-1.0, 3e8005d
+hold (estimate)                +32.6 ps SS, +10.6 ps FF        release-1.0, 3e8005d
+flat timing, setup             +45.4 ps SS, +333.5 ps FF       release-1.0, 3e8005d
+flat timing, hold              +32.6 ps SS, +10.7 ps FF        release-1.0, 3e8005d
+clock slew at TT               22.2 ps (limit 60 ps)           release-1.0, 3e8005d
+``clk`` insertion, SS and FF   410.5 ps, 241.8 ps              release-1.0, 3e8005d
+power, workload (estimate)     88.0 mW                         release-1.0, 3e8005d
+static drop, top (estimate)    1.19% VDD, 1.08% VSS            release-1.0, 3e8005d
+static drop, both levels       1.37% VDD, 1.32% VSS            release-1.0, 3e8005d
 (estimate)
-=============================  ==============================  ====================
+=============================  ==============================  ======================
 
 The top's setup and hold rest on the partition's timing model, and power and
 drop on the typical-only SRAM models, so all of them are estimates. Flat

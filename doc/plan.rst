@@ -403,9 +403,9 @@ both   max delay 1.0 ns, no clock latency  ``read_gray`` to the first    4      
                                            ``mon_clk`` sync stage                     within a core cycle
 both   false path, hold only               the two crossings above       26, 4      the clocks are asynchronous, so hold has
                                                                                       no launch edge to refer to
-func   max delay 1.0 ns, launched at the  ``rst_n``, ``axi_rst_n``,     5          the pins feed only three-stage reset
-       register nearest the mean ``clk``   ``mon_rst_n`` to registers                 synchronizers
-       arrival
+func   max delay 1.0 ns, launched at the   ``rst_n``, ``axi_rst_n``,     5          the pins feed only three-stage reset
+       register nearest the mean           ``mon_rst_n`` to registers                 synchronizers
+       ``clk`` arrival
 shift  same                                same                          1,393      in shift mode the synchronizers pass the
                                                                                       pins to every reset net
 both   false path, hold only               the three reset pins          5, 1,394   asynchronous pins, no launch edge
@@ -462,7 +462,10 @@ Technology set-up
 (``$FLOW_HOME/platforms/asap7``) at build time and writes ``build/tech/tech.tcl``
 for the scripts and ``build/tech/tech.mk`` for make. It only restricts the kit
 and copies none of its views, apart from plain copies of the packed Liberty
-files, so the kit's rules and extraction decks still apply. A missing file or
+files and copies of the SRAM Liberty views without their power groups, so the
+kit's rules and extraction decks still apply. Only the sign-off power check
+reads those copies, and it gives each SRAM the specification's power at full
+read rate (1.2 mW per ``fakeram7_256x32``, 2.0 mW per ``fakeram_256x64``). A missing file or
 a cell that the kit's LEF views lack stops the set-up.
 
 =================  ==================================================  ==============================

@@ -31,4 +31,9 @@ rtl-02                 gondel_map   RTL         n/a    n/a    n/a    n/a       n
 signoff-02             map_lane     sign-off    +139   0      +10    0         0      2,070   :doc:`signoff-02`
 signoff-02             gondel_map   sign-off    +59    0      +11    0         0      2,510   :doc:`signoff-02`
 views-02               gondel_map   views       +43    0      +11    n/a       n/a    n/a     :doc:`views-02`
+power-02               both         sign-off    n/a    n/a    n/a    n/a       n/a    n/a     :doc:`power-02`
+release-1.0            map_lane     sign-off    +139   0      +10    0         0      2,070   :doc:`release-1.0`
+release-1.0            gondel_map   sign-off    +54    0      +11    0         0      2,607   :doc:`release-1.0`
+margins-01             both         margins     +139   0      n/a    0         n/a    n/a     :doc:`margins-01`
+rc-02                  map_lane     RC corr.    +139   0      n/a    n/a       n/a    n/a     :doc:`rc-02`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================

@@ -1,19 +1,19 @@
 name,figure,value
 gondel_map,bench_cycles,10833
 gondel_map,bench_lane_bits_per_cycle,176
-gondel_map,cell_area_um2,2509.71
+gondel_map,cell_area_um2,2607.31
 gondel_map,core_area_um2,49952.5
 gondel_map,die_area_um2,51153.3
-gondel_map,excepted_endpoints,2924
+gondel_map,excepted_endpoints,2917
 gondel_map,exceptions,10
-gondel_map,hold_slack_ns,0.010665
+gondel_map,hold_slack_ns,0.010625
 gondel_map,max_delays_ns,11
 gondel_map,period_ns,1
-gondel_map,power_mw,85.9353
-gondel_map,setup_slack_ns,0.05887
+gondel_map,power_mw,87.9622
+gondel_map,setup_slack_ns,0.053991
 gondel_map,synth_cells,9290
-gondel_map,timed_endpoints,15133
-gondel_map,wire_length_um,171649
+gondel_map,timed_endpoints,15130
+gondel_map,wire_length_um,172874
 map_lane,bench_cycles,10833
 map_lane,bench_lane_bits_per_cycle,176
 map_lane,cell_area_um2,2069.73
@@ -23,7 +23,7 @@ map_lane,excepted_endpoints,0
 map_lane,exceptions,4
 map_lane,hold_slack_ns,0.009916
 map_lane,period_ns,1
-map_lane,power_mw,28.6586
+map_lane,power_mw,18.8792
 map_lane,setup_slack_ns,0.139186
 map_lane,synth_cells,9498
 map_lane,timed_endpoints,13006
