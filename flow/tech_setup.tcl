@@ -164,10 +164,10 @@ close $channel
 dict set layer_rc M8 resistance 8.4e-3
 dict set layer_rc M9 resistance 8.9e-3
 
-# The estimates price every net, clock nets too, by the layers it will be routed on. Against
-# the sign-off extraction of the routed partition the platform's layer capacitance read 5%
-# high on signal wires and 22% high on clock wires (runs/rc-01.rst), so it is scaled by 0.9,
-# which brings both classes within 10%.
+# Against the sign-off extraction of the routed partition the platform's layer capacitance
+# read 5% high on signal wires and 22% high on clock wires (runs/rc-01.rst), so it is scaled
+# by 0.9. The placement estimate still reads clock wires 12% high, because it prices them at
+# the signal wire value (runs/rc-02.rst).
 set layer_cap_scale 0.9
 dict for {layer values} $layer_rc {
     if {[dict exists $values capacitance]} {
