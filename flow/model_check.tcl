@@ -13,12 +13,17 @@ set side [setting SIDE ""]
 if {$level eq "" || $corner eq ""} { fail "LEVEL and CORNER must name a level and a corner" }
 if {$side ni {netlist model}} { fail "SIDE must be netlist or model, not '$side'" }
 set lower [string tolower $corner]
-set mode func
+set mode [setting MODE func]
+if {$mode ni {func shift}} { fail "MODE must be func or shift, not '$mode'" }
+set tag [expr {$mode eq "func" ? $lower : "${mode}_$lower"}]
 
 # inputs, by default the final netlist and the views of the level
+# Both modes share the parasitics of the corner. Above a partition the netlist side reads the
+# partition's model of the same mode, because the case values on its scan pins do not reach
+# into a model.
 set netlist [setting NETLIST $from/$level/final/final.v]
 set spef [setting SPEF $from/$level/views/${level}_$lower.spef]
-set model [setting MODEL $from/$level/views/${level}_$lower.lib]
+set model [setting MODEL $from/$level/views/${level}_$tag.lib]
 set partitions [setting PARTITIONS ""]
 set folder [setting CHECK_DIR $from/$level/model_check]
 file mkdir $folder
@@ -93,7 +98,7 @@ set faults {}
 set ports [netlist_ports $netlist $level]
 if {$side eq "netlist"} {
     foreach partition $partitions {
-        set view $from/$partition/views/${partition}_$lower.lib
+        set view $from/$partition/views/${partition}_$tag.lib
         if {[catch {read_liberty $view} message]} { fail "cannot read $view: $message" }
     }
     if {[catch {read_verilog $netlist} message]} { fail "cannot read $netlist: $message" }
@@ -130,7 +135,7 @@ if {$side eq "netlist"} {
         }
     }
     if {[catch {read_liberty $model} message]} { fail "cannot read $model: $message" }
-    set shell $folder/shell_$lower.v
+    set shell $folder/shell_$tag.v
     write_shell $shell $level $ports
     if {[catch {read_verilog $shell} message]} { fail "cannot read $shell: $message" }
     if {[catch {link_design model_check} message]} { fail "$model does not stand in for the ports of $level: $message" }
@@ -156,15 +161,15 @@ proc port_constraints {file shell_file} {
 }
 
 set constraints [setting VIEWS_CONSTRAINTS constraints]
-set resolved $folder/constraints_$lower.sdc
+set resolved $folder/constraints_$tag.sdc
 set ::skip_port_drivers 1
 if {$side eq "netlist"} {
     read_constraints $constraints/$level.$mode.sdc
     set_propagated_clock [all_clocks]
     write_sdc $resolved
 } else {
-    port_constraints $resolved $folder/shell_$lower.sdc
-    read_constraints $folder/shell_$lower.sdc
+    port_constraints $resolved $folder/shell_$tag.sdc
+    read_constraints $folder/shell_$tag.sdc
 }
 
 set clock_ports {}
@@ -253,17 +258,17 @@ foreach point {bare driven} {
     }
 }
 
-set table $folder/${side}_$lower.txt
+set table $folder/${side}_$tag.txt
 set out [open $table w]
 dict for {key value} $found { puts $out "$key $value" }
 close $out
 if {$side eq "netlist"} {
-    puts "model check of $level at $corner: netlist side written to $table"
+    puts "model check of $level at $corner in mode $mode: netlist side written to $table"
     exit 0
 }
 
 # comparison
-set reference $folder/netlist_$lower.txt
+set reference $folder/netlist_$tag.txt
 set expected {}
 foreach line [split [string trim [read_file $reference]] \n] {
     if {[llength $line] != 5} { fail "$reference: cannot read '$line'" }
@@ -304,9 +309,9 @@ dict for {key value} $found {
 }
 if {![llength $worst]} { fail "no arc compared" }
 
-set report $folder/check_$lower.txt
+set report $folder/check_$tag.txt
 set out [open $report w]
-puts $out "model check of $level at $corner, mode $mode"
+puts $out "model check of $level at $corner in mode $mode"
 puts $out "model        $model"
 puts $out "netlist      $netlist"
 puts $out "parasitics   $spef"
@@ -351,9 +356,9 @@ puts $out ""
 if {[llength $faults]} {
     puts $out "faults:\n  [join [lrange $faults 0 29] "\n  "]"
     if {[llength $faults] > 30} { puts $out "  and [expr {[llength $faults] - 30}] more" }
-    puts $out "model check of $level at $corner: FAIL"
+    puts $out "model check of $level at $corner in mode $mode: FAIL"
 } else {
-    puts $out "model check of $level at $corner: pass, [llength $worst] arcs within $tolerance ps"
+    puts $out "model check of $level at $corner in mode $mode: pass, [llength $worst] arcs within $tolerance ps"
 }
 close $out
 puts [read_file $report]

@@ -24,14 +24,15 @@ foreach corner $corners {
 
 # partitions below this level
 # Stages up to the clock tree read the placed abstracts. A stage that sets partition_views
-# reads the routed partition's views instead, the Liberty of each corner in its own corner.
+# reads the routed partition's views instead, the Liberty of each corner in its own corner,
+# and of the mode in partition_mode where the stage sets it.
 set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : ""}]
 foreach partition $partitions {
     if {[info exists partition_views]} {
         read_lef $build/$partition/views/$partition.lef
         foreach corner $corners {
             set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-            read_liberty {*}$scope $build/$partition/views/${partition}_[string tolower $corner].lib
+            read_liberty {*}$scope $build/$partition/views/${partition}_[expr {[info exists partition_mode] ? "${partition_mode}_" : ""}][string tolower $corner].lib
         }
     } else {
         read_lef $build/$partition/abstract/$partition.lef

@@ -7,10 +7,14 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CONSTRAINTS ?= constraints
 view_levels = $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL),$(BACKEND_LEVELS))
 view_corners = $(call lowercase,$(VIEW_CORNERS))
+SHIFT_VIEW_CORNERS = SS FF
+shift_corners = $(call lowercase,$(SHIFT_VIEW_CORNERS))
 
 # hand-off file and the file of the level that it is copied from
 view_files = $(1).gds:final/final.gds $(1).lef:views/$(1).lef $(1).v:views/$(1).v $(1).func.routed.sdc:views/$(1).sdc \
-    $(foreach corner,$(view_corners),$(1)_$(corner).lib:views/$(1)_$(corner).lib $(1)_$(corner).spef:views/$(1)_$(corner).spef)
+    $(1).shift.routed.sdc:views/$(1).shift.sdc \
+    $(foreach corner,$(view_corners),$(1)_$(corner).lib:views/$(1)_$(corner).lib $(1)_$(corner).spef:views/$(1)_$(corner).spef) \
+    $(foreach corner,$(shift_corners),$(1)_shift_$(corner).lib:views/$(1)_shift_$(corner).lib)
 view_targets = $(foreach pair,$(call view_files,$(1)),$(VIEWS_DIR)/$(1)/$(firstword $(subst :, ,$(pair)))) \
     $(foreach file,$(SDC_$(1)),$(VIEWS_DIR)/$(1)/constraints/$(notdir $(file)))
 
@@ -24,6 +28,24 @@ endef
 # merge its log beside the GDS.
 define view_spef
 $(BUILD)/$(1)/views/$(1)_$(2).spef $(BUILD)/$(1)/views/views_$(2).log: $(BUILD)/$(1)/views/$(1)_$(2).lib ;
+endef
+
+# shift-mode view of one corner
+# The session reads the parasitics of the functional session of its corner. Above a partition
+# it reads the partition's shift-mode models, because a model keeps the case values that it
+# was written with and those set at this level do not reach into it.
+define shift_view_rule
+$(BUILD)/$(1)/views/$(1)_shift_$(3).lib: private export VIEW_CORNER = $(2)
+$(BUILD)/$(1)/views/$(1)_shift_$(3).lib: private export VIEW_MODE = shift
+$(BUILD)/$(1)/views/$(1)_shift_$(3).lib: $(BUILD)/$(1)/views/$(1)_$(3).spef \
+    $(foreach partition,$(PARTITIONS_$(1)),$(BUILD)/$(partition)/views/$(partition)_shift_$(3).lib)
+	$$(call run_stage,$(1),views_shift_$(3),flow/views.tcl)
+
+$(BUILD)/$(1)/views/views_shift_$(3).log: $(BUILD)/$(1)/views/$(1)_shift_$(3).lib ;
+endef
+
+define shift_sdc
+$(BUILD)/$(1)/views/$(1).shift.sdc: $(BUILD)/$(1)/views/$(1)_shift_ss.lib ;
 endef
 
 define view_log
@@ -57,8 +79,15 @@ $(VIEWS_DIR)/$(1)/README.rst: $(call view_targets,$(1)) $(VIEWS_FROM)/$(1)/final
 	    "$$$$(sed -n 's/^ *nom_temperature *: *\([-0-9.]*\);/\1/p' $(VIEWS_DIR)/$(1)/$(1)_$(corner).lib) C, written in a session of its own."; \
 	echo "\`\`$(1)_$(corner).spef\`\`"; \
 	echo "    Parasitics extracted in the same session."; ) \
-	echo "\`\`$(1).func.routed.sdc\`\`"; \
-	echo "    Functional constraints as the timer resolved them on the routed layout, with the"; \
+	$(foreach corner,$(shift_corners), \
+	echo "\`\`$(1)_shift_$(corner).lib\`\`"; \
+	echo "    Timing model in shift mode (\`\`scan_mode\`\` and \`\`scan_en\`\` at 1) at" \
+	    "$$$$(sed -n 's/^ *nom_voltage *: *\([0-9.]*\);/\1/p' $(VIEWS_DIR)/$(1)/$(1)_shift_$(corner).lib) V and" \
+	    "$$$$(sed -n 's/^ *nom_temperature *: *\([-0-9.]*\);/\1/p' $(VIEWS_DIR)/$(1)/$(1)_shift_$(corner).lib) C,"; \
+	echo "    written in a session of its own with the parasitics of \`\`$(1)_$(corner).spef\`\`$(if $(PARTITIONS_$(1)),,.)"; \
+	$(if $(PARTITIONS_$(1)),echo "    and the shift-mode models of $(PARTITIONS_$(1))."; ) ) \
+	echo "\`\`$(1).func.routed.sdc\`\`, \`\`$(1).shift.routed.sdc\`\`"; \
+	echo "    Constraints of each mode as the timer resolved them on the routed layout, with the"; \
 	echo "    reference registers of the port budgets named."; \
 	echo "\`\`constraints/$(1).func.sdc\`\`, \`\`constraints/$(1).shift.sdc\`\`"; \
 	echo "    Constraints of the two modes, which read the other files in the folder and the"; \
@@ -77,6 +106,8 @@ $(foreach level,$(BACKEND_LEVELS),\
     $(foreach file,$(SDC_$(level)),\
         $(eval $(call view_copy,$(level)/constraints/$(notdir $(file)),$(VIEWS_CONSTRAINTS)/$(notdir $(file)))))\
     $(foreach corner,$(view_corners),$(eval $(call view_spef,$(level),$(corner))))\
+    $(foreach corner,$(SHIFT_VIEW_CORNERS),$(eval $(call shift_view_rule,$(level),$(corner),$(call lowercase,$(corner)))))\
+    $(eval $(call shift_sdc,$(level)))\
     $(eval $(call view_log,$(level)))\
     $(eval $(call view_notes,$(level))))
 
@@ -84,36 +115,52 @@ $(foreach level,$(BACKEND_LEVELS),\
 views: $(foreach level,$(view_levels),$(VIEWS_DIR)/$(level)/README.rst)
 
 # timing model check
-# Each corner runs the netlist side first, whose table the model side compares with. A failed
-# pair does not stop the others.
-MODEL_CHECK_CORNERS = SS FF
-model_check_env = LEVEL=$(1) CORNER=$(2) PARTITIONS="$(PARTITIONS_$(1))" BUILD=$(BUILD) VIEWS_FROM=$(VIEWS_FROM) \
+# Each mode and corner runs the netlist side first, whose table the model side compares with.
+# A failed pair does not stop the others.
+MODEL_CHECK_CORNERS = SS TT FF
+MODEL_CHECK_SHIFT_CORNERS = $(SHIFT_VIEW_CORNERS)
+model_checks = $(addprefix func:,$(MODEL_CHECK_CORNERS)) $(addprefix shift:,$(MODEL_CHECK_SHIFT_CORNERS))
+model_tag = $(if $(filter shift,$(1)),shift_)$(call lowercase,$(2))
+check_mode = $(word 1,$(subst :, ,$(1)))
+check_corner = $(word 2,$(subst :, ,$(1)))
+check_tag = $(call model_tag,$(call check_mode,$(1)),$(call check_corner,$(1)))
+model_check_env = LEVEL=$(1) MODE=$(2) CORNER=$(3) PARTITIONS="$(PARTITIONS_$(1))" BUILD=$(BUILD) VIEWS_FROM=$(VIEWS_FROM) \
     VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) TECH_TCL=$(TECH_DIR)/tech.tcl
-model_check_inputs = $(foreach level,$(view_levels),$(VIEWS_FROM)/$(level)/final/final.def \
-    $(foreach corner,$(call lowercase,$(MODEL_CHECK_CORNERS)),$(VIEWS_FROM)/$(level)/views/$(level)_$(corner).lib \
-    $(VIEWS_FROM)/$(level)/views/$(level)_$(corner).spef))
+model_check_inputs = $(foreach level,$(1),$(VIEWS_FROM)/$(level)/final/final.def \
+    $(foreach check,$(model_checks),$(VIEWS_FROM)/$(level)/views/$(level)_$(call check_tag,$(check)).lib) \
+    $(foreach corner,$(call lowercase,$(MODEL_CHECK_CORNERS) $(MODEL_CHECK_SHIFT_CORNERS)),$(VIEWS_FROM)/$(level)/views/$(level)_$(corner).spef))
 
-# model_check_pair LEVEL CORNER FOLDER [SETTINGS]
+# model_check_pair LEVEL MODE CORNER FOLDER [SETTINGS]
 define model_check_pair
-mkdir -p $(3) && rm -f $(3)/*_$(call lowercase,$(2)).txt && \
+mkdir -p $(4) && rm -f $(foreach file,netlist model check,$(4)/$(file)_$(call model_tag,$(2),$(3)).txt) && \
     for side in netlist model; do \
-        $(call model_check_env,$(1),$(2)) CHECK_DIR=$(3) SIDE=$$side $(4) $(PNR) -exit -no_init flow/model_check.tcl \
-            > $(3)/$${side}_$(call lowercase,$(2)).log 2>&1 || { grep -h '^ERROR' $(3)/$${side}_$(call lowercase,$(2)).log; exit 1; }; \
+        $(call model_check_env,$(1),$(2),$(3)) CHECK_DIR=$(4) SIDE=$$side $(5) $(PNR) -exit -no_init flow/model_check.tcl \
+            > $(4)/$${side}_$(call model_tag,$(2),$(3)).log 2>&1 || { grep -h '^ERROR' $(4)/$${side}_$(call model_tag,$(2),$(3)).log; exit 1; }; \
     done
 endef
 
-model-check: $(model_check_inputs)
-	@status=0; $(foreach level,$(view_levels),$(foreach corner,$(MODEL_CHECK_CORNERS), \
-	    ( $(call model_check_pair,$(level),$(corner),$(VIEWS_FROM)/$(level)/model_check) ) || status=1; \
-	    f=$(VIEWS_FROM)/$(level)/model_check/check_$(call lowercase,$(corner)).txt; \
+model-check: $(call model_check_inputs,$(view_levels))
+	@status=0; $(foreach level,$(view_levels),$(foreach check,$(model_checks), \
+	    ( $(call model_check_pair,$(level),$(call check_mode,$(check)),$(call check_corner,$(check)),$(VIEWS_FROM)/$(level)/model_check) ) || status=1; \
+	    f=$(VIEWS_FROM)/$(level)/model_check/check_$(call check_tag,$(check)).txt; \
 	    [ ! -f $$f ] || grep -E 'FAIL|^model check of .*: ' $$f;)) exit $$status
 
-# the partition's FF model checked as if it were its SS model
-model-check-selftest: $(model_check_inputs)
-	@folder=$(VIEWS_FROM)/map_lane/model_check_selftest; \
-	    if ( $(call model_check_pair,map_lane,SS,$$folder,MODEL=$(VIEWS_FROM)/map_lane/views/map_lane_ff.lib) ); then \
+# The partition's FF model is checked as if it were its SS model. In shift mode the top's
+# functional model stands in for its shift-mode model, because only the top differs between
+# the modes (the reset bypass). The partition's two models differ by under 1 ps.
+model-check-selftest: $(call model_check_inputs,map_lane gondel_map)
+	@folder=$(VIEWS_FROM)/map_lane/model_check_selftest; status=0; \
+	    if ( $(call model_check_pair,map_lane,func,SS,$$folder,MODEL=$(VIEWS_FROM)/map_lane/views/map_lane_ff.lib) ); then \
 	    echo "model check self-test: the FF model passed as the SS model"; exit 1; fi; \
 	    grep -A3 '^faults:' $$folder/check_ss.txt; \
 	    if grep -q "nom_voltage" $$folder/check_ss.txt && grep -Eq 'arcs differ by more than' $$folder/check_ss.txt; then \
 	    echo "model check self-test: the FF model fails as the SS model, as it must"; \
-	    else echo "model check self-test: the FF model was not caught"; exit 1; fi
+	    else echo "model check self-test: the FF model was not caught"; status=1; fi; \
+	    folder=$(VIEWS_FROM)/gondel_map/model_check_selftest; \
+	    if ( $(call model_check_pair,gondel_map,shift,SS,$$folder,MODEL=$(VIEWS_FROM)/gondel_map/views/gondel_map_ss.lib) ); then \
+	    echo "model check self-test: the functional model passed as the shift-mode model"; exit 1; fi; \
+	    grep -E '^(bare|driven) +reset +setup' $$folder/check_shift_ss.txt; grep -A2 '^faults:' $$folder/check_shift_ss.txt; \
+	    if grep -Eq '^(bare|driven) +reset +setup .*FAIL' $$folder/check_shift_ss.txt && grep -Eq 'arcs differ by more than' $$folder/check_shift_ss.txt; then \
+	    echo "model check self-test: the functional model fails as the shift-mode model, as it must"; \
+	    else echo "model check self-test: the functional model was not caught"; status=1; fi; \
+	    exit $$status

@@ -1,26 +1,44 @@
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set partition_views 1
+if {$mode ne "func"} { set partition_mode $mode }
 source flow/stage.tcl
 source flow/corners.tcl
 
 stage_open eco
 set folder $build/$level/views
-set view ${level}_[string tolower $corner]
-set stem $reports/views_[string tolower $corner]
+set spef $folder/${level}_[string tolower $corner].spef
+set tag [expr {$mode eq "func" ? "" : "${mode}_"}][string tolower $corner]
+set view ${level}_$tag
+set stem $reports/views_$tag
 file mkdir $folder
 
-extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
-write_spef $folder/$view.spef
+# The shift session reads the parasitics that the functional session of its corner extracted.
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $tech_platform/rcx_patterns.rules
+    write_spef $spef
+}
+
+# constraints of the mode behind the tree, read as tree_constraints reads the functional ones
+proc mode_constraints {} {
+    global mode spef
+    tech_set_rc
+    read_spef $spef
+    set ::clock_tree_built 1
+    stage_constraints $mode
+    read_spef $spef
+}
 
 # The timing view leaves out the port driving cells, which would else be counted into every arc.
 set ::skip_port_drivers 1
-tree_constraints [list read_spef $folder/$view.spef]
+mode_constraints
 write_timing_model -library_name $view $folder/$view.lib
 
 # clock arrival at the registers from the clk pin, for the top's insertion target
 set out [open $stem.txt w]
 puts $out "corner $corner"
+puts $out "mode $mode"
 puts $out [format "clock_mean_ps %.1f" [mean_clock_arrival clk]]
 puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
@@ -156,12 +174,14 @@ proc check_reserved_tracks {file} {
 }
 
 # corner-free views, with the constraints as signed off
-if {$corner eq "SS"} {
+if {$corner eq "SS" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $folder/$level.lef
     free_reserved_tracks $folder/$level.lef
     check_reserved_tracks $folder/$level.lef
     write_verilog $folder/$level.v
+}
+if {$corner eq "SS"} {
     set ::skip_port_drivers 0
-    tree_constraints [list read_spef $folder/$view.spef]
-    write_sdc $folder/$level.sdc
+    mode_constraints
+    write_sdc $folder/$level[expr {$mode eq "func" ? "" : ".$mode"}].sdc
 }
