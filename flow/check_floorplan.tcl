@@ -364,8 +364,9 @@ proc clock_root {net} {
     return [set roots($start) "a loop at [$net getName]"]
 }
 
-set flops [lmap inst $cells { expr {[storage $inst] ? $inst : [continue]} }]
-set gates [llength [lmap inst $cells { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+# Spare cells stay off the chains and the clock trees.
+set flops [lmap inst $cells { expr {[storage $inst] && ![string match spare_* [$inst getName]] ? $inst : [continue]} }]
+set gates [llength [lmap inst $cells { expr {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]} }]]
 set chains [dict get $target chains]
 set chain_faults {}
 set end_faults {}

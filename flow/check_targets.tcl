@@ -41,29 +41,57 @@ foreach inst [$block getInsts] {
 
 # partition utilization
 # Cells and SRAMs over the core, fill and decap left out, as the floorplan sized it.
+# The band holds both with and without the spare cells.
 if {$level eq "map_lane"} {
     set used 0.0
+    set spare_area 0.0
     foreach inst [concat $cells $blocks] {
         set used [expr {$used + [um2 [$inst getMaster]]}]
+        if {[is_spare $inst]} { set spare_area [expr {$spare_area + [um2 [$inst getMaster]]}] }
     }
     lassign [core_box] x0 y0 x1 y1
-    set utilization [expr {100.0 * $used / (($x1 - $x0) * ($y1 - $y0))}]
-    item utilization [format "%.1f%% routed (target 53%%, band 51 to 55%%)" $utilization] \
-        [expr {$utilization >= 51.0 && $utilization <= 55.0}]
+    set core_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set utilization [expr {100.0 * $used / $core_area}]
+    set bare [expr {100.0 * ($used - $spare_area) / $core_area}]
+    item utilization [format "%.1f%% routed, %.1f%% without spares (target 53%%, band 51 to 55%%)" $utilization $bare] \
+        [expr {$bare >= 51.0 && $utilization <= 55.0}]
 }
 
 # threshold voltage mix
-# Taps and decaps carry no logic and are left out of the count.
+# Taps and decaps carry no logic and are left out of the count. The share is judged without
+# the spare cells, where it is the higher.
 set logic_names {}
+set spare_names {}
 foreach inst $cells {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} continue
-    lappend logic_names [$master getName]
+    if {[is_spare $inst]} {
+        lappend spare_names [$master getName]
+    } else {
+        lappend logic_names [$master getName]
+    }
 }
 set slvt [llength [lsearch -all -regexp $logic_names {_SL$}]]
+set spare_slvt [llength [lsearch -all -regexp $spare_names {_SL$}]]
+set all [expr {[llength $logic_names] + [llength $spare_names]}]
 set share [expr {100.0 * $slvt / [llength $logic_names]}]
-item slvt_share [format "%d SLVT of %d cells without taps and decaps, %.1f%% (at most 28%%)" \
-    $slvt [llength $logic_names] $share] [expr {$share <= 28.0}]
+set share_all [expr {100.0 * ($slvt + $spare_slvt) / $all}]
+item cells [format "%d cells without taps and decaps, %d of them spares, %d without" \
+    $all [llength $spare_names] [llength $logic_names]] [expr {[llength $logic_names] > 0}]
+item slvt_share [format "%d SLVT, %.1f%% with spares, %.1f%% without (at most 28%%)" \
+    [expr {$slvt + $spare_slvt}] $share_all $share] [expr {$share <= 28.0 && $share_all <= 28.0}]
+
+# spare cells
+# About 2% of the logic cells, in groups no farther than 100 um from any logic cell.
+set spares [check_spares]
+if {![llength $spares]} {
+    item spares "no spare cells" 0
+} else {
+    set spare_share [expr {100.0 * [llength $spares] / [llength $logic_names]}]
+    lassign [spare_reach $spares] reach farthest
+    item spares [format "%d spares, %.1f%% of logic cells, farthest cell %.1f um from a group (at most 100 um)" \
+        [llength $spares] $spare_share $reach] [expr {$spare_share >= 1.5 && $spare_share <= 2.5 && $reach <= 100.0}]
+}
 
 # channels between partitions
 # Two partitions face each other across a channel when their outlines overlap along one axis

@@ -37,7 +37,10 @@ $(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/synth/synth.v flow/$(1)/floorpla
 $(BUILD)/$(1)/swap/$(1).odb: $(BUILD)/$(1)/floorplan/$(1).odb flow/scan_swap.tcl $(LAYOUT_COMMON) flow/$(1)/layers.tcl $(SDC_$(1))
 	$$(call run_stage,$(1),swap,flow/scan_swap.tcl)
 
-$(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/swap/$(1).odb flow/place.tcl $(LAYOUT_COMMON) flow/$(1)/layers.tcl $(SDC_$(1))
+$(BUILD)/$(1)/spares/$(1).odb: $(BUILD)/$(1)/swap/$(1).odb flow/spares.tcl flow/$(1)/spare_sites.tcl $(LAYOUT_COMMON) flow/$(1)/layers.tcl $(SDC_$(1))
+	$$(call run_stage,$(1),spares,flow/spares.tcl)
+
+$(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/spares/$(1).odb flow/place.tcl $(LAYOUT_COMMON) flow/$(1)/layers.tcl $(SDC_$(1))
 	$$(call run_stage,$(1),place,flow/place.tcl)
 
 $(BUILD)/$(1)/stitch/$(1).odb: $(BUILD)/$(1)/place/$(1).odb flow/scan_stitch.tcl $(LAYOUT_COMMON) flow/$(1)/layers.tcl $(SDC_$(1))
@@ -60,8 +63,8 @@ $(BUILD)/$(1)/reports/dplace.png: $(BUILD)/$(1)/dplace/$(1).odb flow/picture.tcl
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
-.PHONY: floorplan swap place stitch repair dplace layout abstract
-floorplan swap stitch repair: %: $(BUILD)/$(LEVEL)/%/$(LEVEL).odb
+.PHONY: floorplan swap spares place stitch repair dplace layout abstract
+floorplan swap spares stitch repair: %: $(BUILD)/$(LEVEL)/%/$(LEVEL).odb
 abstract: $(BUILD)/$(LEVEL)/abstract/$(LEVEL).lef
 place: $(BUILD)/$(LEVEL)/place/$(LEVEL).odb $(BUILD)/$(LEVEL)/reports/place.png
 dplace layout: $(BUILD)/$(LEVEL)/dplace/$(LEVEL).odb $(BUILD)/$(LEVEL)/reports/place.png $(BUILD)/$(LEVEL)/reports/dplace.png

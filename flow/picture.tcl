@@ -10,5 +10,27 @@ set options {}
 foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Misc/Instances/Names} {
     lappend options -display_option [list $control false]
 }
+# spare groups
+# Each group is marked by an M2 obstruction over its cells, in this session only.
+set groups {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} continue
+    set box [$inst getBBox]
+    if {[dict exists $groups $group]} {
+        lassign [dict get $groups $group] x0 y0 x1 y1
+        dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set grow [ord::microns_to_dbu 1.0]
+set marker [[ord::get_db_tech] findLayer M2]
+dict for {group box} $groups {
+    lassign $box x0 y0 x1 y1
+    odb::dbObstruction_create [ord::get_db_block] $marker [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+        [expr {$x1 + $grow}] [expr {$y1 + $grow}]
+}
+
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 save_image {*}$options -width $width $::env(PNG)

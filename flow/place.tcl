@@ -1,6 +1,6 @@
 source flow/stage.tcl
 
-stage_open swap
+stage_open spares
 stage_constraints
 
 # The floorplan sets the target density, as it knows where the level's logic belongs.

@@ -23,7 +23,7 @@ proc flop_clock {inst} {
 # chains by location
 # map_lane has one chain per stripe of 10.5 um, group 0 at the north.
 set flops [lmap inst [$block getInsts] {
-    expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
+    expr {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst] ? $inst : [continue]}
 }]
 set members {}
 if {$level eq "map_lane"} {

@@ -299,6 +299,95 @@ proc check_supplies {{legal 0}} {
     puts "supplies: every supply pin connected, grid whole"
 }
 
+# spare cells
+# From the spare stage on, the block records how many spares it holds. Each is fixed and kept
+# from repair, its inputs hang on spare tie cells alone, and its outputs are open unless an
+# ECO has put it to use.
+proc is_spare {inst} { string match spare_* [$inst getName] }
+
+proc check_spares {} {
+    set block [ord::get_db_block]
+    set recorded [odb::dbIntProperty_find $block spare_cells]
+    if {$recorded eq "NULL"} { return {} }
+    set spares {}
+    set faults {}
+    set used 0
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} continue
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "$name is [$inst getPlacementStatus]" }
+        if {![$inst isDoNotTouch]} { lappend faults "$name may be changed by repair" }
+        if {[string match *_tie_* $name]} continue
+        if {![regexp {^spare_g\d+_([A-Za-z0-9]+)_\d+$} $name -> kind] || ![string match ${kind}_ASAP7_* $master]} {
+            lappend faults "$name is a $master"
+        }
+        lappend spares $inst
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {[$term isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                incr used
+            }
+            if {![$term isInputSignal]} continue
+            if {$net eq "NULL"} { lappend faults "$name/[[$term getMTerm] getName] is open"; continue }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && ![is_spare [$other getInst]]} {
+                    if {![info exists ::spares_in_use]} { lappend faults "$name/[[$term getMTerm] getName] is driven by logic" }
+                }
+            }
+        }
+    }
+    if {$used && ![info exists ::spares_in_use]} { lappend faults "$used spare outputs drive a net" }
+    if {[llength $spares] != [$recorded getValue]} {
+        lappend faults "[llength $spares] spares, [$recorded getValue] laid"
+    }
+    if {[llength $faults]} { stage_fail "spare cells:\n[join [lrange $faults 0 9] \n]" }
+    return $spares
+}
+
+# largest distance from a logic cell to the centre of the nearest spare group, once every
+# cell is placed
+proc spare_reach {spares} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst $spares {
+        regexp {^(spare_g\d+)_} [$inst getName] -> group
+        set box [$inst getBBox]
+        if {[dict exists $boxes $group]} {
+            lassign [dict get $boxes $group] x0 y0 x1 y1
+            dict set boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set centres [lmap {group box} $boxes {
+        lassign $box x0 y0 x1 y1
+        list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    }]
+    set reach 0
+    set farthest ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE" || [is_spare $inst]} continue
+        if {[string match DECAP* [$master getName]]} continue
+        if {![$inst isPlaced]} { return "" }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach centre $centres {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $reach} {
+            set reach $nearest
+            set farthest [$inst getName]
+        }
+    }
+    return [list [um $reach] $farthest]
+}
+
 # figures of a stage
 proc report_stage {stage} {
     global reports
@@ -325,6 +414,30 @@ proc report_stage {stage} {
     puts $out [format "cell_area_um2 %.1f" [expr {$cell_area / $micron2}]]
     puts $out [format "macro_area_um2 %.1f" [expr {$macro_area / $micron2}]]
     puts $out [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $micron2 / $core_area}]]
+    set spares [check_spares]
+    if {[llength $spares]} {
+        set spare_area 0
+        set ties 0
+        foreach inst [$block getInsts] {
+            if {![is_spare $inst]} continue
+            set master [$inst getMaster]
+            incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
+            if {[string match *_tie_* [$inst getName]]} { incr ties }
+        }
+        set groups [llength [lsort -unique [lmap inst $spares { regsub {_[A-Za-z0-9]+_\d+$} [$inst getName] {} }]]]
+        puts $out [format "spare_cells %d" [llength $spares]]
+        puts $out [format "spare_groups %d" $groups]
+        puts $out [format "spare_ties %d" $ties]
+        puts $out [format "spare_area_um2 %.1f" [expr {$spare_area / $micron2}]]
+        puts $out [format "cells_without_spares %d" [expr {$cells - [llength $spares] - $ties}]]
+        puts $out [format "utilization_without_spares_pct %.1f" \
+            [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $micron2 / $core_area}]]
+        set reach [spare_reach $spares]
+        if {[llength $reach]} {
+            puts $out [format "spare_reach_um %.1f" [lindex $reach 0]]
+            puts $out "spare_farthest_cell [lindex $reach 1]"
+        }
+    }
     if {[llength [all_clocks]]} {
         puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
         puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
@@ -378,7 +491,7 @@ proc check_scan_enable {} {
         }
     }
     set flops [llength [lmap inst [$block getInsts] {
-        expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}
+        expr {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst] ? $inst : [continue]}
     }]]
     if {$reached != $flops} { lappend faults "scan_en reaches $reached of $flops scan flops" }
     if {[llength $faults]} { stage_fail "scan enable tree:\n[join [lrange $faults 0 9] \n]" }

@@ -322,7 +322,7 @@ class Tracer:
     def scan_flops(self, module, prefix=''):
         total = []
         for cell, name, _ in module.instances:
-            if cell in self.flops:
+            if cell in self.flops and not name.startswith('spare_'):
                 total.append(prefix + name)
             elif cell in self.modules:
                 total += self.scan_flops(self.modules[cell], prefix + name + '/')
