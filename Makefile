@@ -47,3 +47,4 @@ include flow/checks.mk
 include flow/targets.mk
 -include flow/rc_correlation.mk
 -include tests/checks.mk
+-include tests/mutants.mk

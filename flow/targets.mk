@@ -166,6 +166,8 @@ own-checks:
 	@$(call own_step,model_check,$(MAKE) --no-print-directory model-check)
 	@$(call own_step,model_check_selftest,$(MAKE) --no-print-directory model-check-selftest)
 	@$(call own_step,floorplan_map_lane,$(MAKE) --no-print-directory check-floorplan LEVEL=map_lane CHECK_STAGE=eco)
+	@$(call own_step,mutants_standin_map_lane,$(MAKE) --no-print-directory mutants-standin)
+	@$(call own_step,mutants_standin_map_lane_selftest,$(MAKE) --no-print-directory mutants-standin-selftest)
 	@$(call own_step,floorplan_map_lane_selftest,$(MAKE) --no-print-directory check-floorplan-selftest LEVEL=map_lane CHECK_STAGE=eco)
 	@awk '{ if ($$2 == "passed") passed++; else { failed++; names = names " " $$1 } } \
 	    END { printf "%d passed, %d failed%s\n", passed, failed, failed ? ":" names : ""; exit failed > 0 }' $(OWN_DIR)/steps.txt
