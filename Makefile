@@ -47,4 +47,5 @@ include flow/checks.mk
 include flow/targets.mk
 -include flow/rc_correlation.mk
 -include tests/checks.mk
+-include flow/eco_metal.mk
 -include tests/mutants.mk

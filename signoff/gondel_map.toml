@@ -2,10 +2,13 @@ include = "signoff/gondel_map.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/gondel_map/synth/synth.v"
-def = "build/gondel_map/final/final.def"
-gds = "build/gondel_map/final/final.gds"
+def = "build/gondel_map/$layout/final.def"
+gds = "build/gondel_map/$layout/final.gds"
 
 # The SRAMs' views without power (written by the technology set-up), so that the power given
 # under [power] stands for each SRAM alone.

@@ -1,10 +1,13 @@
 include = "signoff/map_lane.limits.toml"
 design = "designs/map_lane.json"
 
+[vars]
+layout = "final"
+
 [files]
 synth = "build/map_lane/synth/synth.v"
-def = "build/map_lane/final/final.def"
-gds = "build/map_lane/final/final.gds"
+def = "build/map_lane/$layout/final.def"
+gds = "build/map_lane/$layout/final.gds"
 
 # The SRAMs' views without power (written by the technology set-up), so that the power below
 # stands for each SRAM alone.

@@ -1,0 +1,2 @@
+# refused: is driven already
+connect spare_g00_INVx1_0/Y _09852_

@@ -1,0 +1,3 @@
+# refused: moved from
+# move: spare_g00_INVx1_1
+reroute cfg_enable

@@ -1,0 +1,2 @@
+# refused: is left open
+disconnect _16533_/A
