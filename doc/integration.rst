@@ -20,12 +20,16 @@ file                                content
 ==================================  =====================================================
 ``gondel_map.gds``                  layout, with the partitions and library cells merged
 ``gondel_map.lef``                  abstract, reserved M7 bands left free
-``gondel_map_*.lib``                timing model of each corner (``ss``, ``tt``, ``ff``)
+``gondel_map_*.lib``                functional timing model of each corner (``ss``,
+                                    ``tt``, ``ff``)
+``gondel_map_shift_*.lib``          shift-mode timing model at ``ss`` and ``ff``
 ``gondel_map_*.spef``               parasitics of each corner
 ``gondel_map.v``                    routed netlist, ``map_lane`` as a block
 ``gondel_map.func.routed.sdc``      functional constraints as resolved on the routed
                                     layout, with the reference registers of the port
                                     budgets named
+``gondel_map.shift.routed.sdc``     shift-mode constraints as resolved on the routed
+                                    layout
 ``constraints/``                    constraints of the functional and shift modes
 ==================================  =====================================================
 
@@ -183,8 +187,13 @@ Timing model
 
 The timing views are extracted models of the routed block, with these limits:
 
-* Only the functional mode is modelled. Shift mode is timed from
-  ``constraints/gondel_map.shift.sdc`` on the netlist and parasitics.
+* Each mode has its own models: functional at SS, TT and FF, and shift mode
+  at SS and FF, written with ``scan_mode`` and ``scan_en`` held at 1 and the
+  10 ns shift clock. A model keeps the case values it was written with, so the
+  chip must time each mode with that mode's model and hold the scan pins as
+  the mode does. Timing shift mode with a functional model would be
+  optimistic by up to 714 ps on the reset pins, which reach the registers
+  behind the reset bypass only in shift mode (run views-03).
 * The delay arcs carry no on-chip variation, so the chip's timing run must
   apply the 5% derate to them. The check arcs include it.
 * The port driving cells are left out of the arcs. The port budgets of
@@ -197,13 +206,30 @@ The timing views are extracted models of the routed block, with these limits:
 * The SRAM models are typical only and carry a 10% derate at every corner, so
   every path through an SRAM is an estimate in every view.
 * Timing was repaired and signed off at SS and FF only. The TT view is
-  written but not checked.
+  checked against the netlist like the others.
 * Flat timing reads the netlists and parasitics of both levels in the
   sign-off timer, with every net that crosses a partition edge stitched from
   the top's SPEF and each copy's own (run flat-01).
-* ``make model-check`` compares each model with its routed netlist at SS and
-  FF and allows 10 ps in any slack or clock latency. Both levels pass at both
-  corners (runs views-02 and release-1.0).
+* ``make model-check`` compares each model with its routed netlist, the
+  functional ones at SS, TT and FF and the shift-mode ones at SS and FF, and
+  allows 10 ps in any slack or clock latency (run views-03).
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells for a change after the base layers are fixed:
+12 groups of 20 in each partition and 23 at the top, each group holding
+inverters, buffers, NAND2, NOR2, AND-OR and OR-AND inverts, an ``AO22`` for a
+mux, an ``XOR2``, three scan flip-flops and a clock gate (``doc/plan.rst``,
+Spare cells). They are named ``spare_gNN_*``, placed FIXED, with every input
+on a spare ``TIELOx1`` and every output open. They are on no scan chain and
+no clock tree, and the timing models do not see them.
+
+A metal-only change is made by ``make eco-metal LEVEL=... ECO_CHANGES=FILE``
+from a change file in ``eco/`` on the routed database, and judged with the
+level's ECO sign-off configuration (``signoff/LEVEL.eco.toml``), whose
+``[frozen]`` table holds every cell, its place and the base layers. A
+rehearsal at both levels changed no cell and rerouted 4 nets (run eco-01).
 
 Results
 -------

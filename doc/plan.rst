@@ -455,6 +455,81 @@ SRAM group on pipeline reads and configuration accesses, the table replicas and
 shadow table by their load enables, and the adaptation unit while it is idle
 and off. The stripe gates and the adaptation gate are held open during reset.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix after the base layers
+are fixed needs new metal and vias only. A group holds the 20 cells below,
+chosen for the fixes that this design is likely to need: a term added to an
+enable or a select, an inverted or delayed bit, a register stage, and a gated
+clock. All are RVT but the clock gate, which is LVT like the design's own
+gates.
+
+================================  =====  =============================================
+cell                              count  use in a fix
+================================  =====  =============================================
+``INVx1``, ``INVx2``              2, 1   inversion, the select of a mux
+``BUFx2``, ``BUFx4``              2, 1   delay on a hold path, a heavier load
+``NAND2x1``, ``NOR2x1``           2, 2   gating and decode terms
+``AOI21x1``, ``OAI21x1``          1, 1   enable and select terms in one cell
+``AOI22x1``, ``OAI22x1``          1, 1   two-term selects
+``AO22x1``                        1      2:1 mux with a spare inverter on its select
+``XOR2x1``                        1      bit compare, an inverted bit under control
+``SDFHx1``, ``SDFHx2``            2, 1   a register, of the kinds the registers map to
+``ICGx1``                         1      a clock gate for a new enable
+================================  =====  =============================================
+
+The library has no 2:1 mux cell, so a mux is made of the ``AO22x1`` and an
+inverter of the same group. Every input of a spare, its clock, scan and enable
+pins included, is tied low through the group's own ``TIELOx1`` cells, at most
+12 pins to each, and every output is left open. With their clock pins tied, no
+spare flip-flop or gate is on a clock tree, and with ``SI`` and ``SE`` tied, none
+is on a scan chain. The spares and their tie cells are named ``spare_gNN_*``.
+
+=================  ======  ======  ============  ==============  ===============
+level              groups  spares  tie cells     share of logic  farthest cell
+=================  ======  ======  ============  ==============  ===============
+``map_lane``       12      240     60            1.9%            43.4 um
+``gondel_map``     23      460     115           2.0%            62.9 um
+=================  ======  ======  ============  ==============  ===============
+
+The share counts spares against the level's logic cells without taps, decaps
+and spares (12,352 and 23,181). The farthest cell is the largest Manhattan
+distance from the centre of any logic cell to the centre of the nearest
+group, which holds every kind above.
+
+In the partition, nine groups stand on a 3 x 3 grid over the datapath east of
+the SRAMs, one in the strip of input registers west of them, and one in each
+channel between SRAM pairs. At the top, twelve stand on a 4 x 3 grid over the
+control region between the two SRAMs, five up the east strip, where the
+lanes' output buffers run (about 6,500 of the top's 23,000 cells), three up the
+west strip and one in each channel between lanes.
+
+The stage ``flow/spares.tcl`` runs after the scan swap and before global
+placement. ``flow/LEVEL/spare_sites.tcl`` finds the group sites from the macro
+outlines in the database. For each site the stage searches the rows nearest
+to it for free sites, with taps and the macros and their halo taken, and fills
+runs of about 4 um centred on it. Spares and tie cells are placed FIXED and
+marked do-not-touch, their tie nets too, so that global placement works around
+them and repair, resizing, scan stitching, the clock tree and detailed
+placement leave them as they are. From then on every stage checks that the
+block holds the number of spares it recorded, each fixed and of its kind, with
+its inputs on spare tie cells only and its outputs open. The spares add 0.4
+points of utilization in the partition (54.4% routed, 54.0% without the
+spares, against the band of 51% to 55%).
+
+The sign-off configuration names no spare. Its structure check passes with
+their outputs open and their inputs tied, and no other check needs to be told
+what they are.
+
+A change that puts spares to use is made by the metal-only ECO stage
+``flow/eco_metal.tcl`` on the routed database, from a change file whose
+format and refusals are given in ``eco/README.rst``. The stage moves no cell
+and fails on any change that needs more than new wires and vias. Its result
+is judged by the level's ECO sign-off configuration, whose ``[frozen]`` table
+holds the cells, their places, the base layers, the pins and the outline of
+the release layout.
+
 Technology set-up
 -----------------
 
@@ -543,6 +618,7 @@ stage                       script                                            co
 synthesis                   ``tools/synth.tcl``                               SS
 floorplan                   ``flow/LEVEL/floorplan.tcl``                      SS
 scan swap                   ``flow/scan_swap.tcl``                            SS
+spare cells                 ``flow/spares.tcl``                               SS
 placement                   ``flow/place.tcl``                                SS
 scan stitch                 ``flow/scan_stitch.tcl``                          SS
 repair                      ``flow/repair.tcl``, ``flow/vt_cap.tcl``          SS
