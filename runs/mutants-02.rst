@@ -235,6 +235,30 @@ Not run
 -------
 
 The check's proofs and its set-aside analysis were not run. No other
-Verilator version and no other seed was tried. The stand-in is not yet a
-step of ``make signoff``. Its draw folder defaults to
+Verilator version and no other seed was tried. The stand-in and its self-test are
+steps of ``make signoff``, and its draw folder defaults to
 ``$(BUILD)/signoff/map_lane``, which that target writes.
+
+Tap monitor trial
+-----------------
+
+A monitor of the partitions' tap outputs was tried in ``gondel_map_tb``. In
+every cycle in which a partition's ``tap_sel`` has held through four edges, it
+compares ``tap_code`` with byte ``tap_sel`` of that partition's ``dac_code``
+of the cycle before, and ``tap_level`` and ``tap_prev_level`` with the levels
+of the beat where the bench knows its codebook words. A dead beat must give 0
+on all three. With the monitor, all twelve runs passed in the sign-off
+command's bench check (17 of 17 items, run ``build/so_tapmon_bench``), and
+every run failed on a copy of the RTL with bit 3 of ``tap_code`` inverted.
+The stand-in then caught points 9, 20 and 23 and passed, with 28 of 30 over
+all modules and 20 of 20 in control logic (run
+``build/checks/mutants_standin_tapmon``, 810 s). Points 2 and 26 survive.
+
+The monitor is not in the bench. No port of the top carries the tap, so it
+reads ``dut.u_lane0.tap_code`` and the like, and the design check of the
+sign-off command refuses a bench that reaches inside the design (item
+``bench/inside``, 20 places, at both levels, runs ``build/so_tapmon_bench``
+and ``build/so_tapmon_design_lane``). The bench as committed passes that check
+(run ``build/so_tapmon_design_orig``). The bench with the monitor is kept as
+``build/tapmon/gondel_map_tb.sv``. Points 9, 20 and 23 can still be counted by
+a bench of the partition alone, listed as an ``[[extra_bench]]``.
