@@ -36,4 +36,8 @@ release-1.0            map_lane     sign-off    +139   0      +10    0         0
 release-1.0            gondel_map   sign-off    +54    0      +11    0         0      2,607   :doc:`release-1.0`
 margins-01             both         margins     +139   0      n/a    0         n/a    n/a     :doc:`margins-01`
 rc-02                  map_lane     RC corr.    +139   0      n/a    n/a       n/a    n/a     :doc:`rc-02`
+views-03               both         views       n/a    n/a    n/a    n/a       n/a    n/a     :doc:`views-03`
+mutants-02             map_lane     mutants     n/a    n/a    n/a    n/a       n/a    n/a     :doc:`mutants-02`
+eco-01                 map_lane     metal ECO   +131   0      +11    n/a       0      n/a     :doc:`eco-01`
+eco-01                 gondel_map   metal ECO   +38    0      +13    n/a       0      n/a     :doc:`eco-01`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
