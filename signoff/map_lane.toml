@@ -82,3 +82,9 @@ max = 109.73
 figure = "die_height_um"
 min = 87.47
 max = 87.49
+
+# the monitor tap at the partition's own ports, which the top never reads back
+[[extra_bench]]
+top = "map_lane_tb"
+files = ["tb/map_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

@@ -6,7 +6,9 @@
 MUTANTS_DRAW ?= $(BUILD)/signoff/map_lane
 MUTANTS_DIR = $(BUILD)/checks/mutants_standin
 MUTANTS_JOBS = 4
-MUTANTS = python3 tests/mutants/standin.py --draw $(MUTANTS_DRAW) --jobs $(MUTANTS_JOBS)
+# the partition's extra benches are built with the mutated partition and run with the top's bench
+MUTANTS_CONFIG = signoff/map_lane.toml
+MUTANTS = python3 tests/mutants/standin.py --draw $(MUTANTS_DRAW) --jobs $(MUTANTS_JOBS) --config $(MUTANTS_CONFIG)
 
 mutants-standin:
 	$(MUTANTS) --out $(MUTANTS_DIR)
@@ -16,7 +18,7 @@ mutants-standin:
 # mutants_bad NAME VERDICT DRAW MESSAGE
 define mutants_bad
 rm -rf $(MUTANTS_DIR)/selftest/$(1) && mkdir -p $(MUTANTS_DIR)/selftest/$(1)/draw/mutants; \
-    if STUB_VERDICT=$(2) python3 tests/mutants/standin.py --draw $(3) --jobs $(MUTANTS_JOBS) --out $(MUTANTS_DIR)/selftest/$(1) \
+    if STUB_VERDICT=$(2) python3 tests/mutants/standin.py --draw $(3) --jobs $(MUTANTS_JOBS) --config $(MUTANTS_CONFIG) --out $(MUTANTS_DIR)/selftest/$(1) \
         --bench tests/mutants/stub_bench.sh > $(MUTANTS_DIR)/selftest/$(1).log 2>&1; then \
         echo "mutants-standin-selftest: FAILED, the check passed on $(1)"; exit 1; fi; \
     grep 'mutants-standin: ERROR' $(MUTANTS_DIR)/selftest/$(1).log; \
@@ -29,4 +31,5 @@ mutants-standin-selftest:
 	@$(call mutants_bad,catches_nothing,pass,$(MUTANTS_DRAW),0 of 30 caught. missed the bar of 26)
 	@$(call mutants_bad,baseline_fails,fail,$(MUTANTS_DRAW),run test=.* does not pass \(fail\))
 	@$(call mutants_bad,crash,crash,$(MUTANTS_DRAW),does not pass \(crash\))
+	@export STUB_FAIL_RUN=+seed=2; $(call mutants_bad,extra_baseline_fails,pass,$(MUTANTS_DRAW),run map_lane_tb:seed=2 does not pass \(fail\))
 	@echo "mutants-standin-selftest: every bad input fails as it must"

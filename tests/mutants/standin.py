@@ -12,6 +12,7 @@ import signal
 import subprocess
 import sys
 import time
+import tomllib
 
 ALL_DRAWN = 30
 CONTROL_DRAWN = 20
@@ -236,7 +237,7 @@ def simulate(root, bench, args, log, cpu_seconds=None):
 
 
 # build
-def build(root, mutants_dir, out_dir, jobs, bench_top, bench_files):
+def check_build(root, mutants_dir, jobs, bench_top, bench_files):
     bench0 = os.path.join(mutants_dir, "bench0")
     check_root, command = read_command(os.path.join(bench0, "build.log.cmd"))
     _, make = read_command(os.path.join(bench0, "compile.log.cmd"))
@@ -250,8 +251,6 @@ def build(root, mutants_dir, out_dir, jobs, bench_top, bench_files):
         return word
 
     command = [reroot(word) for word in command]
-    object_dir = os.path.join(out_dir, "obj")
-    command[command.index("--Mdir") + 1] = object_dir
     command.insert(1, "-fno-dfg")
     if command[command.index("--top-module") + 1] != bench_top:
         raise CheckError(f"{bench0}/build.log.cmd builds another top than {bench_top}")
@@ -268,11 +267,32 @@ def build(root, mutants_dir, out_dir, jobs, bench_top, bench_files):
     if built_with and built_with.group(1) != version[1]:
         raise CheckError(f"Verilator {version[1]} on PATH, the check built with {built_with.group(1)}")
 
-    make = make[:make.index("-C")] + ["-C", object_dir] + make[make.index("-C") + 2:]
     make = [f"-j{jobs}" if word.startswith("-j") and word != "-j" else word for word in make]
     if "-j" in make:
         make[make.index("-j") + 1] = str(jobs)
-    for name, step, cwd in (("build", command, root), ("compile", make, out_dir)):
+    return command, make
+
+
+# The extra bench is built as the check builds the design's own bench: the same command line
+# with the other top, its own files in place of the top-level bench files and the mutated partition.
+def extra_command(root, command, bench_files, extra):
+    command = list(command)
+    command[command.index("--top-module") + 1] = extra["top"]
+    bench_paths = {os.path.join(root, path) for path in bench_files}
+    command = [word for word in command if word not in bench_paths]
+    for path in extra["files"]:
+        if not os.path.isfile(os.path.join(root, path)):
+            raise CheckError(f"the extra bench {extra['top']} names {path}, which is missing")
+        command.append(os.path.join(root, path))
+    return command
+
+
+def compile_bench(root, out_dir, command, make, suffix=""):
+    object_dir = os.path.join(out_dir, "obj" + suffix)
+    command = list(command)
+    command[command.index("--Mdir") + 1] = object_dir
+    make = make[:make.index("-C")] + ["-C", object_dir] + make[make.index("-C") + 2:]
+    for name, step, cwd in (("build" + suffix, command, root), ("compile" + suffix, make, out_dir)):
         log = os.path.join(out_dir, name + ".log")
         with open(log + ".cmd", "w") as handle:
             handle.write(f"cd {cwd} && {shlex.join(step)}\n")
@@ -299,6 +319,28 @@ def bench_runs(mutants_dir, plusargs, width):
     return runs
 
 
+def extra_runs(check_args, extra, width):
+    period = [word for word in check_args if word.startswith("+period_ns=")]
+    if not period:
+        raise CheckError("the check's runs give no +period_ns")
+    return {f"{extra['top']}:{run_name(plusarg)}": ["+verilator+seed+1"] + plusarg.split() + period +
+            [f"+signoff_mutant={width}"] for plusarg in extra["plusargs"]}
+
+
+def load_extra(config):
+    try:
+        with open(config, "rb") as handle:
+            benches = tomllib.load(handle).get("extra_bench", [])
+    except OSError as error:
+        raise CheckError(f"cannot read {config}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        raise CheckError(f"{config}: {error}")
+    for extra in benches:
+        if not extra.get("top") or not extra.get("files") or not extra.get("plusargs"):
+            raise CheckError(f"{config}: an [[extra_bench]] lacks top, files or plusargs")
+    return benches
+
+
 def with_mutant(args, number, ones=True):
     args = [word for word in args if not word.startswith("+signoff_mutant=")]
     if ones:
@@ -311,6 +353,7 @@ def main():
     parser.add_argument("--draw", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--design", default="designs/map_lane.json")
+    parser.add_argument("--config", default="signoff/map_lane.toml")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--bench")
     options = parser.parse_args()
@@ -334,46 +377,66 @@ def main():
         vector = select.group(1)
         drawn, source = load_draw(mutants_dir, width)
         runs = bench_runs(mutants_dir, bench["plusargs"], width)
+        extras = load_extra(options.config)
+        check_args = next(iter(runs.values()))
+        benches = [(bench["top"], runs)]
+        benches += [(extra["top"], extra_runs(check_args, extra, width)) for extra in extras]
         os.makedirs(os.path.join(out_dir, "runs"), exist_ok=True)
         places = describe(mutated_path, os.path.join(out_dir, "places"), design["top"], vector, width)
         print(f"draw: {source}")
 
         # build
+        binaries = {}
         if options.bench:
             binary = os.path.abspath(options.bench)
             if not os.access(binary, os.X_OK):
                 raise CheckError(f"cannot run {binary}")
+            binaries = {top: binary for top, _ in benches}
         else:
-            binary = build(root, mutants_dir, out_dir, options.jobs, bench["top"],
-                           bench["files"])
-        print(f"bench built in {time.time() - started:.0f} s")
+            command, make = check_build(root, mutants_dir, options.jobs, bench["top"], bench["files"])
+            binaries[bench["top"]] = compile_bench(root, out_dir, command, make)
+            for extra in extras:
+                binaries[extra["top"]] = compile_bench(root, out_dir,
+                                                       extra_command(root, command, bench["files"], extra),
+                                                       make, "_" + extra["top"])
+        print(f"benches built in {time.time() - started:.0f} s: {', '.join(top for top, _ in benches)}")
 
-        # baseline
+        # baseline, every run of every bench
         baseline = {}
         for form in ("", ".again"):
-            for name, args in runs.items():
-                args = with_mutant(args, width, ones=bool(form))
-                log = os.path.join(out_dir, "baseline", f"{name}{form}.log")
-                os.makedirs(os.path.dirname(log), exist_ok=True)
-                verdict, returncode, seconds = simulate(root, binary, args, log)
-                print(f"baseline {name}{form}: {verdict} ({seconds:.1f} s)")
-                if verdict != "pass":
-                    raise CheckError(f"with no mutant on, run {name}{form} does not pass ({verdict}), see {log}")
-                if not form:
-                    baseline[name] = seconds
+            for top, bench_run in benches:
+                for name, args in bench_run.items():
+                    args = with_mutant(args, width, ones=bool(form))
+                    log = os.path.join(out_dir, "baseline", f"{name}{form}.log")
+                    os.makedirs(os.path.dirname(log), exist_ok=True)
+                    verdict, returncode, seconds = simulate(root, binaries[top], args, log)
+                    print(f"baseline {name}{form}: {verdict} ({seconds:.1f} s)")
+                    if verdict != "pass":
+                        raise CheckError(f"with no mutant on, run {name}{form} does not pass ({verdict}), see {log}")
+                    if not form:
+                        baseline[name] = seconds
 
-        # mutants, each stopped at its first failing run, shortest runs first
-        order = sorted(runs, key=lambda name: baseline[name])
-        cpu_limit = {name: round(10 + 5 * baseline[name]) for name in runs}
+        # Every bench runs each mutant, shortest runs first and stopped at its first failing run, so
+        # that the table shows which bench catches it.
+        cpu_limit = {name: round(10 + 5 * seconds) for name, seconds in baseline.items()}
 
-        def try_mutant(number):
-            for name in order:
-                log = os.path.join(out_dir, "runs", f"{number}.log")
-                verdict, returncode, seconds = simulate(root, binary, with_mutant(runs[name], number),
+        def try_bench(number, top, bench_run):
+            suffix = "" if top == bench["top"] else "." + top
+            for name in sorted(bench_run, key=lambda name: baseline[name]):
+                log = os.path.join(out_dir, "runs", f"{number}{suffix}.log")
+                verdict, returncode, seconds = simulate(root, binaries[top], with_mutant(bench_run[name], number),
                                                         log, cpu_limit[name])
                 if verdict != "pass":
                     return verdict, name, returncode
             return "pass", "", 0
+
+        def try_mutant(number):
+            found = [try_bench(number, top, bench_run) for top, bench_run in benches]
+            crashed = [result for result in found if result[0] not in ("pass", "fail", "hang")]
+            if crashed:
+                return crashed[0], found
+            caught = [result for result in found if result[0] != "pass"]
+            return (caught[0] if caught else ("pass", "", 0)), found
 
         results = {}
         with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
@@ -384,7 +447,8 @@ def main():
         table = []
         caught = collections.Counter()
         for number, kind in drawn:
-            verdict, name, returncode = results[number]
+            (verdict, name, returncode), found = results[number]
+            name = " ".join(result[1] for result in found if result[0] != "pass") or name
             outcome = {"fail": "caught", "hang": "caught (hang)", "pass": "survived"}.get(verdict, "error")
             if outcome == "error":
                 errors.append(f"mutant {number}: run {name} crashed or could not be read "
@@ -393,7 +457,7 @@ def main():
                 caught[kind] += 1
             change, place = places[number]
             table.append((number, kind, outcome, name, f"{change}, in the logic of {place}"))
-            print(f"mutant {number:3d} {kind:7s} {outcome:13s} {name:22s} {change}, in the logic of {place}")
+            print(f"mutant {number:3d} {kind:7s} {outcome:13s} {name:44s} {change}, in the logic of {place}")
 
         with open(os.path.join(out_dir, "mutants.csv"), "w", newline="") as handle:
             writer = csv.writer(handle)
