@@ -40,4 +40,5 @@ views-03               both         views       n/a    n/a    n/a    n/a       n
 mutants-02             map_lane     mutants     n/a    n/a    n/a    n/a       n/a    n/a     :doc:`mutants-02`
 eco-01                 map_lane     metal ECO   +131   0      +11    n/a       0      n/a     :doc:`eco-01`
 eco-01                 gondel_map   metal ECO   +38    0      +13    n/a       0      n/a     :doc:`eco-01`
+mutants-03             map_lane     mutants     n/a    n/a    n/a    n/a       n/a    n/a     :doc:`mutants-03`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
