@@ -3,7 +3,8 @@ source flow/stage.tcl
 
 # A bad copy of the routed database for the targets check: a third of the cells moved to
 # SLVT, every clock buffer cut to its weakest size, and at the top one partition moved 10 um
-# north, away from its neighbour.
+# north, away from its neighbour. The spare cells are left as they are, since a spare of
+# another kind stops the check before its clock items.
 stage_open eco
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -24,6 +25,7 @@ foreach net [$block getNets] {
 set count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+    if {[is_spare $inst]} continue
     if {[incr count] % 3 == 0 && [regsub {_(L|R)$} [[$inst getMaster] getName] _SL fast]} {
         set master [$db findMaster $fast]
         if {$master ne "NULL"} {
