@@ -81,8 +81,8 @@ router markers (rules)     0                0                0                0
 opens, shorts              0, 0             0, 0             0, 0             0, 0
 wire length, um            112,442.6        112,442.2        173,539.3        173,541.9
 vias                       133,496          133,499          179,929          179,933
-power at TT, mW            18.91            18.91            not run          not run
-drop VDD, VSS              0.174%, 0.226%   0.174%, 0.226%   not run          not run
+power at TT, mW            18.91            18.91            88.39            88.39
+drop VDD, VSS              0.174%, 0.226%   0.174%, 0.226%   1.188%, 1.079%   1.188%, 1.079%
 =========================  ===============  ===============  ===============  ===============
 
 The worst paths are the same before and after and lie elsewhere, so the worst slacks are
@@ -142,20 +142,29 @@ netlist reader refuses (the spare stage now names them apart). The second
 M4, which the configuration at first listed as kept. The list was changed to the layers
 above the level's routing, since the change may use all of its own.
 
+The top's drop and power after the change come from ``signoff run
+signoff/gondel_map.eco.toml -D layout=eco_metal --only power,ir -j 4 --out
+build/so_eco_gondel_map_drop`` (88.3895 mW against 88.3895 mW), and the start's from the
+top's whole run in run release-1.1. A first try of that run failed in its activity step,
+while a trial monitor in the top testbench read ``dut.u_lane0.tap_sel`` and the like; the
+testbench was restored before the run above.
+
+Start database
+--------------
+
+The start database is rebuilt, not committed. The clean-checkout build of run release-1.1
+(commit 1ac3d69, every layout session at 4 threads) gave a final DEF, netlist and GDS of
+both levels equal byte for byte to those that the rehearsal started from (DEF md5
+``a3c28ddc`` for the partition and ``e08aff7c`` for the top).
+
 Not checked
 -----------
 
-* Drop and power at the top. The run ``signoff run signoff/gondel_map.eco.toml -D
-  layout=eco_metal --only power,ir -j 4 --out build/so_eco_gondel_map_drop`` failed in its
-  activity step, because the top testbench in the working tree, in a change not yet
-  committed, reads ``dut.u_lane0.tap_sel`` to ``dut.u_lane3.tap_sel``
-  (``tb/gondel_map_tb.sv`` line 431), which the flat routed netlist does not have. The start was not run for the same reason. In the
-  partition the drop and power did not change.
 * The other sign-off checks of the change (drc, lvs, antenna, grid, placement, electrical,
   parasitics and the rest) were not run, nor the goals check that bounds the frozen figures.
   The stage's own checks of cells, router violations and supplies passed at both levels.
-* The start's timing at both levels comes from runs of this record on the 1.1 final layout,
-  not from a whole sign-off run of release 1.1, which had not ended.
+* The start's timing at both levels comes from runs of this record on the 1.1 final layout.
+  The whole runs of release 1.1 gave the same slacks on the same layout.
 * Only the partition has refusal cases, and the self-test was run there alone.
 * The router kept every wire that it was given, so no change needed a ``reroute`` line. The
   line ran only in the self-test's moved case, which routes ``cfg_enable`` again.

@@ -41,4 +41,8 @@ mutants-02             map_lane     mutants     n/a    n/a    n/a    n/a       n
 eco-01                 map_lane     metal ECO   +131   0      +11    n/a       0      n/a     :doc:`eco-01`
 eco-01                 gondel_map   metal ECO   +38    0      +13    n/a       0      n/a     :doc:`eco-01`
 mutants-03             map_lane     mutants     n/a    n/a    n/a    n/a       n/a    n/a     :doc:`mutants-03`
+spares-01              map_lane     sign-off    +131   0      +11    0         0      2,099   :doc:`spares-01`
+spares-01              gondel_map   sign-off    +38    0      +13    0         0      2,785   :doc:`spares-01`
+release-1.1            map_lane     sign-off    +131   0      +11    0         0      2,099   :doc:`release-1.1`
+release-1.1            gondel_map   sign-off    +38    0      +13    0         0      2,785   :doc:`release-1.1`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
