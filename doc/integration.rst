@@ -47,7 +47,7 @@ Outline and pins
 
 The die is 120.528 um wide and 424.410 um tall, 51,153 um2, and its
 partitions are 109.728 um by 87.480 um, 9,599 um2, with a 1.104 um channel
-between the partition's SRAM rows (run release-1.0, commit 3e8005d).
+between the partition's SRAM rows (run release-1.1, commit 1ac3d69).
 
 ===============================================  ======  ========  ===================================
 ports                                            edge    layer     position
@@ -111,9 +111,9 @@ at the block's pins. The constraints create ``axi_clk`` on its pin with the
 same origin as ``clk``, and the paths between the two are timed as
 synchronous, with no synchronizer. An offset between the two pins therefore
 adds to the skew across the 2:1 handover. The smallest handover slacks in
-flat timing were +34.5 ps (hold from ``axi_clk`` to ``clk``) and +38.5 ps
-(hold from ``clk`` to ``axi_clk``) at FF, and +129.1 ps (setup from
-``axi_clk`` to ``clk``) at SS (run release-1.0, commit 3e8005d). No limit for the offset has been
+flat timing were +44.6 ps (hold from ``axi_clk`` to ``clk``) and +39.1 ps
+(hold from ``clk`` to ``axi_clk``) at FF, and +118.1 ps (setup from
+``axi_clk`` to ``clk``) at SS (run release-1.1, commit 1ac3d69). No limit for the offset has been
 set.
 
 Inside the block every ``clk`` and ``axi_clk`` register is clocked at one
@@ -124,11 +124,11 @@ balance the block's clock pins, not its registers.
 =====================================  ===============  ===============  ======================
 figure                                 SS               FF               run, commit
 =====================================  ===============  ===============  ======================
-insertion target, ``clk`` pin to the   407.6 ps         244.6 ps         release-1.0, 3e8005d
+insertion target, ``clk`` pin to the   423.2 ps         251.5 ps         release-1.1, 1ac3d69
 partitions' registers (estimate)
-top registers against the target,      +2.9 ps          -2.8 ps          release-1.0, 3e8005d
+top registers against the target,      +4.6 ps          -4.6 ps          release-1.1, 1ac3d69
 ``clk`` (estimate)
-top registers against the target,      +1.4 ps          -6.6 ps          release-1.0, 3e8005d
+top registers against the target,      -8.5 ps          -9.1 ps          release-1.1, 1ac3d69
 ``axi_clk`` (estimate)
 =====================================  ===============  ===============  ======================
 
@@ -202,7 +202,7 @@ The timing views are extracted models of the routed block, with these limits:
   same in the three views.
 * The top's view is built on the partition's timing model, not its netlist.
   Flat timing with the netlists and parasitics of both levels is the check
-  across the levels (run release-1.0).
+  across the levels (run release-1.1).
 * The SRAM models are typical only and carry a 10% derate at every corner, so
   every path through an SRAM is an estimate in every view.
 * Timing was repaired and signed off at SS and FF only. The TT view is
@@ -237,15 +237,15 @@ Results
 =============================  ==============================  ======================
 figure                         value                           run, commit
 =============================  ==============================  ======================
-setup at SS (estimate)         +54.0 ps                        release-1.0, 3e8005d
-hold (estimate)                +32.6 ps SS, +10.6 ps FF        release-1.0, 3e8005d
-flat timing, setup             +45.4 ps SS, +333.5 ps FF       release-1.0, 3e8005d
-flat timing, hold              +32.6 ps SS, +10.7 ps FF        release-1.0, 3e8005d
-clock slew at TT               22.2 ps (limit 60 ps)           release-1.0, 3e8005d
-``clk`` insertion, SS and FF   410.5 ps, 241.8 ps              release-1.0, 3e8005d
-power, workload (estimate)     88.0 mW                         release-1.0, 3e8005d
-static drop, top (estimate)    1.19% VDD, 1.08% VSS            release-1.0, 3e8005d
-static drop, both levels       1.37% VDD, 1.32% VSS            release-1.0, 3e8005d
+setup at SS (estimate)         +37.7 ps                        release-1.1, 1ac3d69
+hold (estimate)                +36.7 ps SS, +13.1 ps FF        release-1.1, 1ac3d69
+flat timing, setup             +33.5 ps SS, +332.2 ps FF       release-1.1, 1ac3d69
+flat timing, hold              +36.9 ps SS, +11.0 ps FF        release-1.1, 1ac3d69
+clock slew at TT               18.5 ps (limit 60 ps)           release-1.1, 1ac3d69
+``clk`` insertion, SS and FF   427.8 ps, 246.9 ps              release-1.1, 1ac3d69
+power, workload (estimate)     88.4 mW                         release-1.1, 1ac3d69
+static drop, top (estimate)    1.19% VDD, 1.08% VSS            release-1.1, 1ac3d69
+static drop, both levels       1.36% VDD, 1.31% VSS            release-1.1, 1ac3d69
 (estimate)
 =============================  ==============================  ======================
 
