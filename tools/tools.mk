@@ -1,6 +1,8 @@
 SYNTH_TOOL = gatesyn
 SYNTH_THREADS = 4
 PNR = laypnr
+# estimates from the extraction rules, sourced by the layout stages
+ESTIMATE_HOOK = tools/estimate_rules.tcl
 SIM = poppy
 EQ_TOOL = eqcheck
 EQ_BUDGET_S = 3600
