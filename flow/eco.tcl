@@ -18,10 +18,11 @@ file mkdir $folder
 set block [ord::get_db_block]
 
 # clock insertion trim
-# The top balances its register tree on global routes, which price clock wires above what
-# they extract to, so the routed tree lands 8 to 15 ps earlier than aimed. One buffer at the
-# tree's root, the root itself or a delay cell ahead of it, is resized here on the extracted
-# parasitics, where that brings the mean arrival at SS and FF nearer the partitions' insertion.
+# The top balances its register tree on global routes, whose estimate misses the extracted
+# tree by up to 10 ps at a corner (8 to 15 ps early before the estimates read the extraction
+# rules). One buffer at the tree's root, the root itself or a delay cell ahead of it, is
+# resized here on the extracted parasitics, where that brings the mean arrival at SS and FF
+# nearer the partitions' insertion.
 set trim_cell ""
 if {[file exists flow/$level/clocks.tcl]} {
     source flow/$level/clocks.tcl

@@ -4,7 +4,7 @@ OPENROAD ?= openroad
 
 # A level is laid out once it has a floorplan script.
 LAYOUT_LEVELS := $(patsubst flow/%/floorplan.tcl,%,$(wildcard flow/*/floorplan.tcl))
-LAYOUT_COMMON = flow/stage.tcl $(TECH_DIR)/tech.tcl
+LAYOUT_COMMON = flow/stage.tcl $(TECH_DIR)/tech.tcl $(ESTIMATE_HOOK)
 
 # The top places the partitions as abstracts of their placed layout.
 PARTITIONS_gondel_map = map_lane
@@ -14,7 +14,7 @@ define run_stage
 	@test -n "$(PNR)" || { echo "PNR names no router: include tools/tools.mk"; exit 1; }
 	@mkdir -p $(@D) $(BUILD)/$(1)/reports
 	@rm -f $@
-	LEVEL=$(1) PARTITIONS="$(PARTITIONS_$(1))" BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl \
+	LEVEL=$(1) PARTITIONS="$(PARTITIONS_$(1))" BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl ESTIMATE_HOOK=$(ESTIMATE_HOOK) \
 	    $(PNR) -exit -no_init $(3) \
 	    > $(@D)/$(2).log 2>&1 || { grep -E '^(ERROR|Error)' $(@D)/$(2).log || tail -20 $(@D)/$(2).log; exit 1; }
 	@test ! -f $(BUILD)/$(1)/reports/$(2).txt || cat $(BUILD)/$(1)/reports/$(2).txt

@@ -23,7 +23,7 @@ set overflow 0
 foreach {line count} [regexp -all -inline -line {^Total\s.*?(\d+)\s*$} $messages] { set overflow $count }
 if {$overflow > 0} { stage_fail "global route leaves an overflow of $overflow" }
 
-tree_constraints {estimate_parasitics -global_routing}
+tree_constraints route_estimate
 report_corners groute
 report_stage groute
 report_paths groute
@@ -48,7 +48,7 @@ if {$repaired} {
     detailed_placement
     global_route -end_incremental
 }
-tree_constraints {estimate_parasitics -global_routing}
+tree_constraints route_estimate
 if {$repaired} { report_corners groute_repair }
 
 # fill

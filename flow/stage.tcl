@@ -47,6 +47,16 @@ proc stage_open {stage} {
     source flow/$level/layers.tcl
 }
 
+# Estimates from global routes. Where the router's estimator can foretell extraction from the
+# extraction rules that the routed database is extracted with, ESTIMATE_HOOK (from the tool
+# settings) reads them, after the layer values, which would else end them. Without it each
+# layer is priced at its technology value, which prices spaced clock routes and long nets
+# drawn on the upper layers 10 to 20% above what they extract to.
+proc route_estimate {args} {
+    if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} { source $::env(ESTIMATE_HOOK) }
+    estimate_parasitics -global_routing {*}$args
+}
+
 proc stage_save {stage} {
     global build level
     set folder $build/$level/$stage

@@ -43,7 +43,7 @@ proc add_buffer {args} { get_full_name [insert_buffer {*}$args] }
 proc legalize {} {
     detailed_placement
     global_route
-    estimate_parasitics -global_routing
+    route_estimate
 }
 
 # partition clock pins, south to north
@@ -507,6 +507,14 @@ if {[catch {check_placement -verbose} message]} { stage_fail "placement is not l
 global_connect
 tree_constraints
 legalize
+# The repairs price the wires that they change from the placement; fresh global routes of the
+# repaired placement are the prediction, and where they show a setup miss it is repaired on them.
+if {[worst_slack -max] < 0} {
+    repair_timing -setup
+    detailed_placement
+    tree_constraints
+    legalize
+}
 
 check_endpoints
 check_scan_enable
@@ -529,4 +537,4 @@ foreach scene $scenes {
 stage_save cts
 
 # Until the top is routed, flat timing reads these parasitics from the global routes.
-estimate_parasitics -global_routing -spef_file $build/$level/cts/$level.spef
+route_estimate -spef_file $build/$level/cts/$level.spef
