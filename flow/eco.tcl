@@ -120,9 +120,31 @@ foreach inst [$block getInsts] {
         lappend touched $inst
     }
 }
+# A resized clock cell is do-not-touch and FIRM, as the tree left it: it is let move for this
+# legalization, or a larger size can overlap its neighbour, and held again after.
+set held {}
+foreach inst $touched {
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+        puts "eco: [$inst getName] is [$inst getPlacementStatus][expr {[$inst isDoNotTouch] ? ", do-not-touch" : ""}] and may move"
+        lappend held [list $inst [$inst isDoNotTouch] [$inst getPlacementStatus]]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            unset_dont_touch [get_cells [$inst getName]]
+        }
+        $inst setPlacementStatus PLACED
+    }
+}
 puts "eco: [llength $touched] new or resized cells"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach entry $held {
+    lassign $entry inst touch status
+    $inst setPlacementStatus $status
+    if {$touch} {
+        set_dont_touch [get_cells [$inst getName]]
+        $inst setDoNotTouch 1
+    }
+}
 
 # A net whose pins changed, or sit on a cell that was added, resized or moved, loses its
 # wires and is routed again.
