@@ -45,4 +45,10 @@ spares-01              map_lane     sign-off    +131   0      +11    0         0
 spares-01              gondel_map   sign-off    +38    0      +13    0         0      2,785   :doc:`spares-01`
 release-1.1            map_lane     sign-off    +131   0      +11    0         0      2,099   :doc:`release-1.1`
 release-1.1            gondel_map   sign-off    +38    0      +13    0         0      2,785   :doc:`release-1.1`
+estimates-01           map_lane     margins     +129   0      +11    0         0      2,094   :doc:`estimates-01`
+estimates-01           gondel_map   margins     +29    0      +12    0         0      2,623   :doc:`estimates-01`
+release-1.1-cut2       map_lane     sign-off    +129   0      +11    0         0      2,094   :doc:`release-1.1-cut2`
+release-1.1-cut2       gondel_map   sign-off    +29    0      +12    0         0      2,623   :doc:`release-1.1-cut2`
+eco-02                 map_lane     metal ECO   +129   0      +11    n/a       0      n/a     :doc:`eco-02`
+eco-02                 gondel_map   metal ECO   +29    0      +12    n/a       0      n/a     :doc:`eco-02`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
