@@ -47,7 +47,7 @@ Outline and pins
 
 The die is 120.528 um wide and 424.410 um tall, 51,153 um2, and its
 partitions are 109.728 um by 87.480 um, 9,599 um2, with a 1.104 um channel
-between the partition's SRAM rows (run release-1.1, commit 1ac3d69).
+between the partition's SRAM rows (run release-1.1-cut2, commit 9b7f515).
 
 ===============================================  ======  ========  ===================================
 ports                                            edge    layer     position
@@ -111,26 +111,26 @@ at the block's pins. The constraints create ``axi_clk`` on its pin with the
 same origin as ``clk``, and the paths between the two are timed as
 synchronous, with no synchronizer. An offset between the two pins therefore
 adds to the skew across the 2:1 handover. The smallest handover slacks in
-flat timing were +44.6 ps (hold from ``axi_clk`` to ``clk``) and +39.1 ps
-(hold from ``clk`` to ``axi_clk``) at FF, and +118.1 ps (setup from
-``axi_clk`` to ``clk``) at SS (run release-1.1, commit 1ac3d69). No limit for the offset has been
-set.
+flat timing were +39.9 ps (hold from ``axi_clk`` to ``clk``) and +36.2 ps
+(hold from ``clk`` to ``axi_clk``) at FF, and +41.3 ps (setup from
+``axi_clk`` to ``clk``) at SS (run release-1.1-cut2, commit 9b7f515). No
+limit for the offset has been set.
 
 Inside the block every ``clk`` and ``axi_clk`` register is clocked at one
 insertion target, the mean arrival at the partitions' registers. The timing
 views carry it as the latency of the clock pins, so the chip's tree must
 balance the block's clock pins, not its registers.
 
-=====================================  ===============  ===============  ======================
+=====================================  ===============  ===============  ==========================
 figure                                 SS               FF               run, commit
-=====================================  ===============  ===============  ======================
-insertion target, ``clk`` pin to the   423.2 ps         251.5 ps         release-1.1, 1ac3d69
+=====================================  ===============  ===============  ==========================
+insertion target, ``clk`` pin to the   394.7 ps         239.6 ps         release-1.1-cut2, 9b7f515
 partitions' registers (estimate)
-top registers against the target,      +4.6 ps          -4.6 ps          release-1.1, 1ac3d69
+top registers against the target,      +5.9 ps          -7.0 ps          release-1.1-cut2, 9b7f515
 ``clk`` (estimate)
-top registers against the target,      -8.5 ps          -9.1 ps          release-1.1, 1ac3d69
+top registers against the target,      +6.6 ps          -3.9 ps          release-1.1-cut2, 9b7f515
 ``axi_clk`` (estimate)
-=====================================  ===============  ===============  ======================
+=====================================  ===============  ===============  ==========================
 
 The target is the arrival at each partition's clock pin plus the latency in
 the partition's timing model, so it is an estimate. Every input, clock pins
@@ -202,7 +202,7 @@ The timing views are extracted models of the routed block, with these limits:
   same in the three views.
 * The top's view is built on the partition's timing model, not its netlist.
   Flat timing with the netlists and parasitics of both levels is the check
-  across the levels (run release-1.1).
+  across the levels (run release-1.1-cut2).
 * The SRAM models are typical only and carry a 10% derate at every corner, so
   every path through an SRAM is an estimate in every view.
 * Timing was repaired and signed off at SS and FF only. The TT view is
@@ -229,25 +229,25 @@ A metal-only change is made by ``make eco-metal LEVEL=... ECO_CHANGES=FILE``
 from a change file in ``eco/`` on the routed database, and judged with the
 level's ECO sign-off configuration (``signoff/LEVEL.eco.toml``), whose
 ``[frozen]`` table holds every cell, its place and the base layers. A
-rehearsal at both levels changed no cell and rerouted 4 nets (run eco-01).
+rehearsal at both levels changed no cell and rerouted 4 nets (runs eco-01 and eco-02).
 
 Results
 -------
 
-=============================  ==============================  ======================
+=============================  ==============================  ==========================
 figure                         value                           run, commit
-=============================  ==============================  ======================
-setup at SS (estimate)         +37.7 ps                        release-1.1, 1ac3d69
-hold (estimate)                +36.7 ps SS, +13.1 ps FF        release-1.1, 1ac3d69
-flat timing, setup             +33.5 ps SS, +332.2 ps FF       release-1.1, 1ac3d69
-flat timing, hold              +36.9 ps SS, +11.0 ps FF        release-1.1, 1ac3d69
-clock slew at TT               18.5 ps (limit 60 ps)           release-1.1, 1ac3d69
-``clk`` insertion, SS and FF   427.8 ps, 246.9 ps              release-1.1, 1ac3d69
-power, workload (estimate)     88.4 mW                         release-1.1, 1ac3d69
-static drop, top (estimate)    1.19% VDD, 1.08% VSS            release-1.1, 1ac3d69
-static drop, both levels       1.36% VDD, 1.31% VSS            release-1.1, 1ac3d69
+=============================  ==============================  ==========================
+setup at SS (estimate)         +29.1 ps                        release-1.1-cut2, 9b7f515
+hold (estimate)                +32.9 ps SS, +11.6 ps FF        release-1.1-cut2, 9b7f515
+flat timing, setup             +25.2 ps SS, +333.4 ps FF       release-1.1-cut2, 9b7f515
+flat timing, hold              +33.0 ps SS, +11.1 ps FF        release-1.1-cut2, 9b7f515
+clock slew at TT               27.3 ps (limit 60 ps)           release-1.1-cut2, 9b7f515
+``clk`` insertion, SS and FF   400.4 ps, 232.8 ps              release-1.1-cut2, 9b7f515
+power, workload (estimate)     87.8 mW                         release-1.1-cut2, 9b7f515
+static drop, top (estimate)    1.19% VDD, 1.08% VSS            release-1.1-cut2, 9b7f515
+static drop, both levels       1.36% VDD, 1.31% VSS            release-1.1-cut2, 9b7f515
 (estimate)
-=============================  ==============================  ======================
+=============================  ==============================  ==========================
 
 The top's setup and hold rest on the partition's timing model, and power and
 drop on the typical-only SRAM models, so all of them are estimates. Flat
