@@ -1,6 +1,10 @@
 Release 1.1
 ===========
 
+This is the first cut of release 1.1 (tag ``release-1.1-cut1``). It missed
+the top's stage margin of ``clk``; the second cut, commit 9b7f515, is
+recorded in ``runs/release-1.1-cut2.rst``.
+
 Release 1.1 is commit 1ac3d69. It lays spare cells into both levels, adds the
 metal-only ECO stage, the shift-mode timing models, the partition testbench
 and the partition's mutant stand-in. It was built and judged in a fresh clone
