@@ -5,7 +5,7 @@ stage_open dplace
 # Timing views leave out the port driving cells, which would else be counted into every arc.
 set ::skip_port_drivers 1
 stage_constraints
-estimate_parasitics -placement
+placement_estimate
 
 set folder $build/$level/abstract
 file mkdir $folder

@@ -4,7 +4,7 @@ source flow/corners.tcl
 
 stage_open dplace
 stage_constraints
-estimate_parasitics -placement
+placement_estimate
 
 # clock tree
 # The tree is priced on M5, where its trunks run, in place of the platform's estimate of
@@ -15,7 +15,7 @@ set clock_slew_target 40
 set_max_transition $clock_slew_target -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $tech_clock_buffers -root_buf [lindex $tech_clock_buffers end] \
     -max_skew 30
-tree_constraints {estimate_parasitics -placement}
+tree_constraints placement_estimate
 check_sram_clock
 report_corners cts_tree
 
@@ -31,7 +31,7 @@ optimize_mirroring
 if {[catch {check_placement -verbose} message]} { stage_fail "placement is not legal: $message" }
 
 global_connect
-tree_constraints {estimate_parasitics -placement}
+tree_constraints placement_estimate
 check_endpoints
 check_scan_enable
 check_macros

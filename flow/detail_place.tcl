@@ -8,7 +8,7 @@ optimize_mirroring
 if {[catch {check_placement -verbose} message]} { stage_fail "placement is not legal: $message" }
 
 global_connect
-estimate_parasitics -placement
+placement_estimate
 check_endpoints
 check_scan_enable
 check_macros

@@ -12,7 +12,7 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 global_placement -timing_driven -density [$density getValue]
 
 global_connect
-estimate_parasitics -placement
+placement_estimate
 check_macros
 check_supplies
 report_stage place

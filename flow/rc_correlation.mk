@@ -3,7 +3,7 @@ LEVEL ?= map_lane
 RC_ODB = $(BUILD)/$(LEVEL)/eco/$(LEVEL).odb
 RC_DIR = $(BUILD)/$(LEVEL)/rc_correlation
 RC_SELFTEST_DIR = $(BUILD)/$(LEVEL)/rc_correlation_selftest
-RC_ENV = LEVEL=$(LEVEL) PARTITIONS="$(PARTITIONS_$(LEVEL))" BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl
+RC_ENV = LEVEL=$(LEVEL) PARTITIONS="$(PARTITIONS_$(LEVEL))" BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl ESTIMATE_HOOK=$(ESTIMATE_HOOK)
 
 # The layout is built only where the database is missing, so that an edit to a stage script
 # does not set off a run of the back end.

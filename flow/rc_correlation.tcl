@@ -43,6 +43,9 @@ if {[catch {stage_open eco} message]} { read_fail "cannot open $odb: $message" }
 line "rc correlation of $level at SS"
 line "database: $odb"
 line "extracted: $spef"
+if {[info exists placement_rules] && $placement_rules && [info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+    line "estimate: estimate_parasitics -placement with the extraction rules read (placement_rules in flow/$level/layers.tcl)"
+}
 dict for {kind values} $tech_wire_rc {
     line [format "estimate: estimate_parasitics -placement, set_wire_rc -%s -resistance %s -capacitance %s" \
         $kind [dict get $values resistance] [dict get $values capacitance]]
@@ -151,7 +154,7 @@ set extracted_wns [worst_slack -max]
 set extracted_clock [mean_clock_arrival clk]
 
 # estimated view
-tree_constraints {estimate_parasitics -placement}
+tree_constraints placement_estimate
 foreach name [dict keys $nets] {
     dict set nets $name estimated [get_property [get_nets $name] wire_capacitance]
 }

@@ -2,7 +2,7 @@ source flow/stage.tcl
 
 stage_open stitch
 stage_constraints
-estimate_parasitics -placement
+placement_estimate
 
 # LVT first
 # Repair runs once without SLVT. Where setup still fails, a second pass may only swap cells

@@ -4,7 +4,7 @@ source flow/stage.tcl
 source flow/corners.tcl
 
 stage_open cts
-tree_constraints {estimate_parasitics -placement}
+tree_constraints placement_estimate
 set period [get_property [get_clocks clk] period]
 
 # global route

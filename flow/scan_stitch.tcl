@@ -226,7 +226,7 @@ if {$stitched != [llength $flops]} { stage_fail "$stitched of [llength $flops] f
 puts "scan: [dict size $members] chains, $stitched flops"
 
 global_connect
-estimate_parasitics -placement
+placement_estimate
 check_endpoints
 check_scan_enable
 check_macros

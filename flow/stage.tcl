@@ -57,6 +57,14 @@ proc route_estimate {args} {
     estimate_parasitics -global_routing {*}$args
 }
 
+# Placement estimates. A level that sets placement_rules in its layers.tcl reads the
+# extraction rules for them as well.
+proc placement_estimate {} {
+    if {[info exists ::placement_rules] && $::placement_rules &&
+        [info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} { source $::env(ESTIMATE_HOOK) }
+    estimate_parasitics -placement
+}
+
 proc stage_save {stage} {
     global build level
     set folder $build/$level/$stage
