@@ -7,17 +7,19 @@ SIM = poppy
 EQ_TOOL = eqcheck
 EQ_BUDGET_S = 3600
 
-# synthesis, one rule per level
+# synthesis, one rule per level: $(call synth_rule,FOLDER,TOP)
+# A revision of a level has a folder of its own and the level's constraints.
 define synth_rule
-$(BUILD)/$(1)/synth/synth.v: tools/synth.tcl $(TECH_DIR)/tech.tcl $(SDC_$(1)) $(RTL_$(1)) \
+$(BUILD)/$(1)/synth/synth.v: tools/synth.tcl $(TECH_DIR)/tech.tcl $(SDC_$(2)) $(RTL_$(1)) \
     $(call stamp,$(BUILD)/$(1)/synth/inputs.txt,$(SYNTH_TOOL) $(SYNTH_THREADS) $(RTL_$(1)))
 	@mkdir -p $$(@D)
-	$(SYNTH_TOOL) tools/synth.tcl $(1) $$(@D) $(TECH_DIR)/tech.tcl constraints/$(1).func.sdc $(SYNTH_THREADS) $(RTL_$(1)) \
+	$(SYNTH_TOOL) tools/synth.tcl $(2) $$(@D) $(TECH_DIR)/tech.tcl constraints/$(2).func.sdc $(SYNTH_THREADS) $(RTL_$(1)) \
 	    > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $$(@D)/synth.log
 	@cat $$(@D)/summary.txt
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level),$(level))))
+$(foreach revision,$(REVISIONS),$(eval $(call synth_rule,$(revision),$(REVISION_TOP_$(revision)))))
 
 # equivalence of a map_lane netlist with the RTL
 # The checker refuses paths through a link and inputs in its working folder, so it runs in
