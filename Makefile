@@ -10,6 +10,14 @@ RTL_gondel_map := $(call json_files,design.json)
 RTL_map_lane := $(if $(wildcard designs/map_lane.json),$(call json_files,designs/map_lane.json),\
     $(shell python3 -c 'import json; f = json.load(open("design.json"))["files"]; print(" ".join(f[:f.index("rtl/map_lane.sv") + 1]))'))
 
+# revisions of a level made by a metal-only change, from a patched copy of the sources
+# (flow/revision.mk); the top's hand-off views come from its revision 2
+REVISIONS = gondel_map_rev2
+REVISION_TOP_gondel_map_rev2 = gondel_map
+RTL_gondel_map_rev2 := $(addprefix $(BUILD)/gondel_map_rev2/,$(RTL_gondel_map))
+HANDOFF_STAGE_gondel_map = rev2
+HANDOFF_NOTE_gondel_map = Revision 2 of the top, made by a metal-only change of the routed base layout (eco/README.rst).
+
 SDC_SHARED = constraints/asap7.sdc
 SDC_map_lane = constraints/map_lane.func.sdc constraints/map_lane.shift.sdc constraints/map_lane.sdc $(SDC_SHARED)
 SDC_gondel_map = constraints/gondel_map.func.sdc constraints/gondel_map.shift.sdc constraints/gondel_map.sdc $(SDC_SHARED)
@@ -48,4 +56,5 @@ include flow/targets.mk
 -include flow/rc_correlation.mk
 -include tests/checks.mk
 -include flow/eco_metal.mk
+-include flow/revision.mk
 -include tests/mutants.mk

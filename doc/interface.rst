@@ -279,14 +279,16 @@ cleared only by a core reset.
 =============================  ======  ==================================================  =============
 address                        access  content                                             reset
 =============================  ======  ==================================================  =============
-0x0000 ``ID``                  RO      0x474D01 in [31:8], ``LANES`` in [7:0]              0x474D0140
+0x0000 ``ID``                  RO      0x474D in [31:16], revision in [15:8],              0x474D0240
+                                       ``LANES`` in [7:0]
 0x0004 ``LANE_ENABLE``         RW      [3:0] lane enables                                  0
 0x0008 ``LANE_STATUS``         RO      [3:0] ``host_ready``, [7:4] drained,                0x000000F0
                                        [8] table push pending or running
 0x0010 ``ADAPT_CTRL``          RW      [0] adaptation enable                               0
 0x0014 ``ADAPT_INTERVAL``      RW      [15:0] strobe interval, values below 8 act as 8     64
 0x0018 ``ADAPT_TIMEOUT``       RW      [15:0] tag time-out, values below 16 act as 16      1024
-0x001C ``ADAPT_STEP``          RW      [3:0] offset step, 0 acts as 1                      1
+0x001C ``ADAPT_STEP``          RW      [3:0] offset step, 0 acts as 1, values above 8      1
+                                       act as 8
 0x0020 ``ADAPT_SAMPLES``       RW      [15:0] samples per update, 0 acts as 1              256
 0x0024 ``ADAPT_STATUS``        RO      [3:0] outstanding tags, [4] clear pass running,     0
                                        [5] update running, [15:8] next tag
@@ -304,6 +306,12 @@ address                        access  content                                  
 0x4004 + 8e ``ERR_COUNT(e)``   RO      error SRAM entry *e*, bits 63 to 32                 cleared
 0x8000 + 0x2000l + 0x400s + 4a RW      codebook word *a* of SRAM *s* in lane *l*           undefined
 =============================  ======  ==================================================  =============
+
+The map above is that of revision 2, whose ``ID[15:8]`` reads 0x02. Revision 1
+differs in two fields. Its ``ID`` reads 0x474D0140, and its ``ADAPT_STEP``
+acts with every value from 1 to 15 (0 acts as 1), so that an offset can move by
+up to 15 in one update. In both revisions ``ADAPT_STEP`` reads back the value
+written.
 
 ``REF(v)`` is read-write. The base codes reset to 0x00, 0x24, 0x49, 0x6D,
 0x92, 0xB6, 0xDB and 0xFF for levels 0 to 7 in every lane. Error SRAM
@@ -418,7 +426,7 @@ clear pass or update scan, strobing stops and the unit waits until no tag is
 outstanding. ``ADAPT_STATUS[5]`` is 1 from
 then until the scan ends. It then reads and clears the 256
 error entries in ascending order. For each lane and level, *S* is the sum of
-the eight entries of that level. The offset moves by ``ADAPT_STEP`` down when
+the eight entries of that level. The offset moves by the step in force (``ADAPT_STEP``) down when
 *S* > 0 and up when *S* < 0, and saturates at -128 and 127. It stays when
 *S* = 0. All four lanes are then pushed, ``UPDATE_COUNT`` increments and
 strobing resumes.

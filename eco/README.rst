@@ -76,3 +76,31 @@ Self-test
 and passes only if every one is refused with the text of its ``# refused:`` line. The case
 with a ``# move:`` line is a valid change, after whose routing the named instance is shifted
 by one site, which the check of cell places must find.
+
+Revision 2 of the top
+---------------------
+
+Revision 2 changes two fields of the register map (``doc/interface.rst``, Register map):
+``ID`` reads 0x474D0240, and ``ADAPT_STEP`` values above 8 act as 8. The base design's RTL,
+constraints and layout scripts stay as they are, so ``make`` still rebuilds the base layout,
+and the change is kept in ``eco/rev2``:
+
+=====================  ============================================================
+file                   content
+=====================  ============================================================
+``rtl.patch``          the change of ``rtl/cfg_bridge.sv``
+``bench.patch``        the matching change of the reference model and the top-level
+                       testbench, which also checks ``ADAPT_STEP`` values 0, 1, 8, 9
+                       and 15
+``gondel_map.txt``     the change file of the metal-only stage on the top's routed
+                       base layout
+=====================  ============================================================
+
+``make rev2`` applies both patches to a copy of the sources in ``build/gondel_map_rev2``
+(with its own ``design.json``), synthesizes that copy, runs the metal-only stage with
+``gondel_map.txt`` into ``build/gondel_map/rev2`` and writes the top's hand-off views from
+it. Revision 2 is judged by ``signoff/gondel_map_rev2.toml``, which holds the top's settings
+and limits, a ``[frozen]`` table against the base's final layout and its own goals (no cell
+added, removed, resized or moved). Its equivalence check compares the changed layout with
+the synthesized copy, and its RTL check with the patched RTL. ``make signoff`` runs it after
+the base top.

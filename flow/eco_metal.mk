@@ -10,22 +10,27 @@ ifneq ($(filter eco-metal $(ECO_METAL_DIR)/%,$(MAKECMDGOALS)),)
 ECO_STAMP := $(call stamp,$(ECO_METAL_DIR)/changes.txt,$(ECO_CHANGES))
 endif
 
-$(ECO_METAL_DIR)/$(LEVEL).odb: private export ECO_CHANGES := $(ECO_CHANGES)
-$(ECO_METAL_DIR)/$(LEVEL).odb: $(BUILD)/$(LEVEL)/eco/$(LEVEL).odb $(ECO_CHANGES) flow/eco_metal.tcl flow/corners.tcl \
-    $(LAYOUT_COMMON) flow/$(LEVEL)/layers.tcl $(SDC_$(LEVEL)) $(call partition_views,$(LEVEL)) $(ECO_STAMP)
-	$(call run_stage,$(LEVEL),eco_metal,flow/eco_metal.tcl)
+# $(call eco_metal_rules,LEVEL,STAGE,CHANGE_FILE,STAMP)
+define eco_metal_rules
+$(BUILD)/$(1)/$(2)/$(1).odb: private export ECO_CHANGES := $(3)
+$(BUILD)/$(1)/$(2)/$(1).odb: private export ECO_STAGE := $(2)
+$(BUILD)/$(1)/$(2)/$(1).odb: $(BUILD)/$(1)/eco/$(1).odb $(3) flow/eco_metal.tcl flow/corners.tcl \
+    $(LAYOUT_COMMON) flow/$(1)/layers.tcl $(SDC_$(1)) $(call partition_views,$(1)) $(4)
+	$$(call run_stage,$(1),$(2),flow/eco_metal.tcl)
 
-$(ECO_METAL_DIR)/final.def: $(ECO_METAL_DIR)/$(LEVEL).odb
-	cp $(ECO_METAL_DIR)/$(LEVEL).odb $(@D)/final.odb
-	cp $(ECO_METAL_DIR)/$(LEVEL).v $(@D)/final.v
-	cp $(ECO_METAL_DIR)/$(LEVEL).def $@
+$(BUILD)/$(1)/$(2)/final.def: $(BUILD)/$(1)/$(2)/$(1).odb
+	cp $(BUILD)/$(1)/$(2)/$(1).odb $$(@D)/final.odb
+	cp $(BUILD)/$(1)/$(2)/$(1).v $$(@D)/final.v
+	cp $(BUILD)/$(1)/$(2)/$(1).def $$@
 
-$(ECO_METAL_DIR)/final.gds: $(ECO_METAL_DIR)/final.def flow/gds.py $(TECH_DIR)/tech.mk $(call partition_gds,$(LEVEL)) $(call partition_lefs,$(LEVEL))
-	$(PYTHON_EXE) flow/gds.py --def $< --top $(LEVEL) --tech $(TECH_PLATFORM)/KLayout/asap7.lyt \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call partition_lefs,$(LEVEL)) --gds $(KIT_GDS) \
-	    $(if $(PARTITIONS_$(LEVEL)),--partition-gds $(call partition_gds,$(LEVEL))) --empty 'fakeram.*' \
-	    --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
-	@tail -3 $(@D)/gds.log
+$(BUILD)/$(1)/$(2)/final.gds: $(BUILD)/$(1)/$(2)/final.def flow/gds.py $(TECH_DIR)/tech.mk $(call partition_gds,$(1)) $(call partition_lefs,$(1))
+	$(PYTHON_EXE) flow/gds.py --def $$< --top $(1) --tech $(TECH_PLATFORM)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call partition_lefs,$(1)) --gds $(KIT_GDS) \
+	    $(if $(PARTITIONS_$(1)),--partition-gds $(call partition_gds,$(1))) --empty 'fakeram.*' \
+	    --out $$@ > $$(@D)/gds.log 2>&1 || { tail -20 $$(@D)/gds.log; exit 1; }
+	@tail -3 $$(@D)/gds.log
+endef
+$(eval $(call eco_metal_rules,$(LEVEL),eco_metal,$(ECO_CHANGES),$(ECO_STAMP)))
 
 # self-test
 # Each case is a change file that the stage must refuse, with the words of the refusal in its

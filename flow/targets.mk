@@ -118,7 +118,8 @@ flat-timing-selftest: $(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS))
 
 # whole sign-off
 # Every level is rebuilt as far as its inputs changed, to GDS with the ECO stage, and signed
-# off at its own level before the top. The project's own checks and their self-tests follow.
+# off at its own level before the top, and the top's revision 2 after the base top. The
+# project's own checks and their self-tests follow.
 # Each step runs even after one has failed, and the summary lists all of them.
 SIGNOFF_CORES = 12
 SIGNOFF_FLAGS ?=
@@ -138,6 +139,8 @@ signoff:
 	@$(call own_step,signoff_map_lane,signoff run signoff/map_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/map_lane)
 	@$(call own_step,build_gondel_map,$(MAKE) --no-print-directory final views LEVEL=gondel_map)
 	@$(call own_step,signoff_gondel_map,signoff run signoff/gondel_map.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map)
+	@$(call own_step,build_gondel_map_rev2,$(MAKE) --no-print-directory rev2)
+	@$(call own_step,signoff_gondel_map_rev2,signoff run signoff/gondel_map_rev2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map_rev2)
 	@$(MAKE) --no-print-directory own-checks OWN_KEEP=1
 
 # Each self-test is a step of its own, so that it runs even where its check has failed.

@@ -11,10 +11,17 @@ SHIFT_VIEW_CORNERS = SS FF
 shift_corners = $(call lowercase,$(SHIFT_VIEW_CORNERS))
 
 # hand-off file and the file of the level that it is copied from
-view_files = $(1).gds:final/final.gds $(1).lef:views/$(1).lef $(1).v:views/$(1).v $(1).func.routed.sdc:views/$(1).sdc \
-    $(1).shift.routed.sdc:views/$(1).shift.sdc \
-    $(foreach corner,$(view_corners),$(1)_$(corner).lib:views/$(1)_$(corner).lib $(1)_$(corner).spef:views/$(1)_$(corner).spef) \
-    $(foreach corner,$(shift_corners),$(1)_shift_$(corner).lib:views/$(1)_shift_$(corner).lib)
+# A level whose hand-off is a revision made by a metal-only change (HANDOFF_STAGE_LEVEL) is
+# copied from that stage's folder.
+handoff_gds = $(if $(HANDOFF_STAGE_$(1)),$(HANDOFF_STAGE_$(1))/final.gds,final/final.gds)
+handoff_gds_log = $(if $(HANDOFF_STAGE_$(1)),$(HANDOFF_STAGE_$(1))/gds.log,final/gds.log)
+handoff_views = $(if $(HANDOFF_STAGE_$(1)),$(HANDOFF_STAGE_$(1))/views,views)
+handoff_views_log = $(call handoff_views,$(1))/$(if $(HANDOFF_STAGE_$(1)),$(HANDOFF_STAGE_$(1))_)views_ss.log
+view_files = $(1).gds:$(call handoff_gds,$(1)) $(1).lef:$(call handoff_views,$(1))/$(1).lef $(1).v:$(call handoff_views,$(1))/$(1).v \
+    $(1).func.routed.sdc:$(call handoff_views,$(1))/$(1).sdc $(1).shift.routed.sdc:$(call handoff_views,$(1))/$(1).shift.sdc \
+    $(foreach corner,$(view_corners),$(1)_$(corner).lib:$(call handoff_views,$(1))/$(1)_$(corner).lib \
+        $(1)_$(corner).spef:$(call handoff_views,$(1))/$(1)_$(corner).spef) \
+    $(foreach corner,$(shift_corners),$(1)_shift_$(corner).lib:$(call handoff_views,$(1))/$(1)_shift_$(corner).lib)
 view_targets = $(foreach pair,$(call view_files,$(1)),$(VIEWS_DIR)/$(1)/$(firstword $(subst :, ,$(pair)))) \
     $(foreach file,$(SDC_$(1)),$(VIEWS_DIR)/$(1)/constraints/$(notdir $(file)))
 
@@ -53,23 +60,24 @@ $(BUILD)/$(1)/final/gds.log: $(BUILD)/$(1)/final/final.gds ;
 endef
 
 define view_notes
-$(VIEWS_DIR)/$(1)/README.rst: $(call view_targets,$(1)) $(VIEWS_FROM)/$(1)/final/gds.log $(VIEWS_FROM)/$(1)/views/views_ss.log flow/views.mk
-	@grep -q '^wrote ' $(VIEWS_FROM)/$(1)/final/gds.log || { echo "$(VIEWS_FROM)/$(1)/final/gds.log tells of no GDS written"; exit 1; }
+$(VIEWS_DIR)/$(1)/README.rst: $(call view_targets,$(1)) $(VIEWS_FROM)/$(1)/$(call handoff_gds_log,$(1)) $(VIEWS_FROM)/$(1)/$(call handoff_views_log,$(1)) flow/views.mk
+	@grep -q '^wrote ' $(VIEWS_FROM)/$(1)/$(call handoff_gds_log,$(1)) || { echo "$(VIEWS_FROM)/$(1)/$(call handoff_gds_log,$(1)) tells of no GDS written"; exit 1; }
 	@{ \
 	echo "$(1) hand-off views"; \
 	echo "$(1) hand-off views" | sed 's/./=/g'; \
 	echo; \
-	echo "Copied from $(VIEWS_FROM)/$(1) at commit $$$$(git rev-parse --short HEAD)."; \
+	echo "Copied from $(VIEWS_FROM)/$(1)$(if $(HANDOFF_STAGE_$(1)),/$(HANDOFF_STAGE_$(1))) at commit $$$$(git rev-parse --short HEAD)."; \
+	$(if $(HANDOFF_NOTE_$(1)),echo; echo "$(HANDOFF_NOTE_$(1))";) \
 	echo; \
 	echo "\`\`$(1).gds\`\`"; \
 	echo "    Layout, merged with the layouts of the library cells"; \
-	echo "    ($$$$(sed -n 's/^wrote .*: \([0-9]*\) cells$$$$/\1/p' $(VIEWS_FROM)/$(1)/final/gds.log) cells)$(if $(PARTITIONS_$(1)), and of $(PARTITIONS_$(1)))."; \
+	echo "    ($$$$(sed -n 's/^wrote .*: \([0-9]*\) cells$$$$/\1/p' $(VIEWS_FROM)/$(1)/$(call handoff_gds_log,$(1))) cells)$(if $(PARTITIONS_$(1)), and of $(PARTITIONS_$(1)))."; \
 	sed -n 's/^\(.*\) has no layout and stays a black box$$$$/    The SRAM cell \1 is an empty black box, because the kit has no layout for it./p' \
-	    $(VIEWS_FROM)/$(1)/final/gds.log; \
+	    $(VIEWS_FROM)/$(1)/$(call handoff_gds_log,$(1)); \
 	echo "\`\`$(1).lef\`\`"; \
 	echo "    Abstract with $$$$(awk '/^  PIN /{pins++} /USE (POWER|GROUND)/{supplies++} END{print pins - supplies}' $(VIEWS_DIR)/$(1)/$(1).lef) signal pins and the VDD and VSS pins."; \
 	echo "    Each layer in use is obstructed over the die: $$$$(awk '/^ *OBS/{obs=1} obs && /LAYER M/{print $$$$2}' $(VIEWS_DIR)/$(1)/$(1).lef | sort -u | paste -sd' ')."; \
-	grep '^abstract: ' $(VIEWS_FROM)/$(1)/views/views_ss.log | \
+	grep '^abstract: ' $(VIEWS_FROM)/$(1)/$(call handoff_views_log,$(1)) | \
 	    sed 's/^abstract: \(M[0-9]*\) free in \([0-9]*\) reserved areas, obstructed elsewhere$$$$/    \1 is left free in the \2 reserved bands of the floorplan and obstructed elsewhere./'; \
 	echo "\`\`$(1).v\`\`"; \
 	echo "    Routed netlist$(if $(PARTITIONS_$(1)), with $(PARTITIONS_$(1)) as a block)."; \
@@ -112,7 +120,7 @@ $(foreach level,$(BACKEND_LEVELS),\
     $(eval $(call view_notes,$(level))))
 
 .PHONY: views model-check model-check-selftest
-views: $(foreach level,$(view_levels),$(VIEWS_DIR)/$(level)/README.rst)
+views: $(foreach level,$(view_levels),$(if $(HANDOFF_STAGE_$(level)),,$(VIEWS_DIR)/$(level)/README.rst))
 
 # timing model check
 # Each mode and corner runs the netlist side first, whose table the model side compares with.

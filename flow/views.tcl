@@ -6,12 +6,15 @@ if {$mode ne "func"} { set partition_mode $mode }
 source flow/stage.tcl
 source flow/corners.tcl
 
-stage_open eco
-set folder $build/$level/views
+# A revision made by a metal-only change is read from its own stage, and its views are
+# written in that stage's folder.
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "eco"}]
+stage_open $source
+set folder $build/$level/[expr {$source eq "eco" ? "views" : "$source/views"}]
 set spef $folder/${level}_[string tolower $corner].spef
 set tag [expr {$mode eq "func" ? "" : "${mode}_"}][string tolower $corner]
 set view ${level}_$tag
-set stem $reports/views_$tag
+set stem $reports/[expr {$source eq "eco" ? "" : "${source}_"}]views_$tag
 file mkdir $folder
 
 # The shift session reads the parasitics that the functional session of its corner extracted.
