@@ -32,5 +32,30 @@ dict for {group box} $groups {
         [expr {$x1 + $grow}] [expr {$y1 + $grow}]
 }
 
+# spares in use
+# PICTURE_MARK names instances, such as the spares that a metal-only change took, each marked
+# by an M4 obstruction. With PICTURE_MARGIN (um) the picture shows only the window round them.
+if {[info exists ::env(PICTURE_MARK)]} {
+    set marker [[ord::get_db_tech] findLayer M4]
+    set grow [ord::microns_to_dbu 0.5]
+    set window {}
+    foreach name $::env(PICTURE_MARK) {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} { error "PICTURE_MARK names $name, which the layout does not hold" }
+        set box [$inst getBBox]
+        odb::dbObstruction_create [ord::get_db_block] $marker [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+        set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+        if {![llength $window]} { set window $corners }
+        set window [list [expr {min([lindex $window 0], [lindex $corners 0])}] [expr {min([lindex $window 1], [lindex $corners 1])}] \
+                         [expr {max([lindex $window 2], [lindex $corners 2])}] [expr {max([lindex $window 3], [lindex $corners 3])}]]
+    }
+    if {[info exists ::env(PICTURE_MARGIN)]} {
+        set margin $::env(PICTURE_MARGIN)
+        lappend options -area [list [expr {[lindex $window 0] - $margin}] [expr {[lindex $window 1] - $margin}] \
+                                    [expr {[lindex $window 2] + $margin}] [expr {[lindex $window 3] + $margin}]]
+    }
+}
+
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 save_image {*}$options -width $width $::env(PNG)

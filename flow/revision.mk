@@ -52,3 +52,18 @@ $(REV2_STAGE)/gds.log: $(REV2_STAGE)/final.gds ;
 .PHONY: rev2 rev2-sources
 rev2-sources: $(REV2_DIR)/design.json
 rev2: $(REV2_DIR)/synth/synth.v $(REV2_STAGE)/final.def $(REV2_STAGE)/final.gds $(VIEWS_DIR)/gondel_map/README.rst
+
+# pictures of revision 2, the spares that the change file takes marked
+REV2_SPARES = $(shell sed -n 's|^connect \(spare_[^/]*\)/.*|\1|p' $(REV2_CHANGES) | sort -u)
+
+$(REV2_STAGE)/rev2.png: $(REV2_STAGE)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl BUILD=$(BUILD) PARTITIONS="$(PARTITIONS_gondel_map)" \
+	    DEF=$< PNG=$@ PICTURE_MARK="$(REV2_SPARES)" $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $@.log 2>&1 \
+	    || { tail -5 $@.log; exit 1; }
+
+$(REV2_STAGE)/rev2_spares.png: $(REV2_STAGE)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_TCL=$(TECH_DIR)/tech.tcl BUILD=$(BUILD) PARTITIONS="$(PARTITIONS_gondel_map)" \
+	    DEF=$< PNG=$@ PICTURE_MARK="$(REV2_SPARES)" PICTURE_MARGIN=6 PICTURE_WIDTH=900 \
+	    $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+rev2: $(REV2_STAGE)/rev2.png $(REV2_STAGE)/rev2_spares.png
