@@ -19,6 +19,7 @@ check-floorplan-selftest: $(BUILD)/$(LEVEL)/$(CHECK_STAGE)/$(LEVEL).odb $(TECH_D
 # step passes only on exit 0 with PARTIAL as its verdict, which is the best that --only and
 # --early can give, or OPEN, where every miss stands in signoff/pending.
 CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+CI_REVISION_CHECKS = design,bench
 CI_DIR = $(BUILD)/ci
 CI_CORES = 12
 
@@ -36,7 +37,7 @@ endef
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/steps.txt
 	$(call ci_step,bench,signoff run signoff/gondel_map.toml -j $(CI_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/bench,signoff)
-	$(call ci_step,bench_rev2,$(MAKE) --no-print-directory rev2-sources && signoff run signoff/gondel_map_rev2.toml -j $(CI_CORES) --only design,bench --out $(CI_DIR)/bench_rev2,signoff)
+	$(call ci_step,bench_rev2,$(MAKE) --no-print-directory rev2-sources && signoff run signoff/gondel_map_rev2.toml -j $(CI_CORES) --only $(CI_REVISION_CHECKS) --out $(CI_DIR)/bench_rev2,signoff)
 	$(call ci_step,stitch,$(MAKE) --no-print-directory stitch LEVEL=map_lane)
 	$(call ci_step,eq_stitch,$(MAKE) --no-print-directory eq LEVEL=map_lane NETLIST=$(BUILD)/map_lane/stitch/map_lane.v)
 	$(call ci_step,early_map_lane,signoff run signoff/map_lane.toml -j $(CI_CORES) --early $(BUILD)/map_lane/stitch/map_lane.def --out $(CI_DIR)/early_map_lane,signoff)
