@@ -47,7 +47,7 @@ Outline and pins
 
 The die is 120.528 um wide and 424.410 um tall, 51,153 um2, and its
 partitions are 109.728 um by 87.480 um, 9,599 um2, with a 1.104 um channel
-between the partition's SRAM rows (run release-1.1-cut2, commit 9b7f515).
+between the partition's SRAM rows (run release-1.2, commit 63cd816).
 
 ===============================================  ======  ========  ===================================
 ports                                            edge    layer     position
@@ -124,11 +124,11 @@ balance the block's clock pins, not its registers.
 =====================================  ===============  ===============  ==========================
 figure                                 SS               FF               run, commit
 =====================================  ===============  ===============  ==========================
-insertion target, ``clk`` pin to the   394.7 ps         239.6 ps         release-1.1-cut2, 9b7f515
+insertion target, ``clk`` pin to the   416.7 ps         251.1 ps         release-1.2, 63cd816
 partitions' registers (estimate)
-top registers against the target,      +5.9 ps          -7.0 ps          release-1.1-cut2, 9b7f515
+top registers against the target,      +3.8 ps          -3.1 ps          release-1.2, 63cd816
 ``clk`` (estimate)
-top registers against the target,      +6.6 ps          -3.9 ps          release-1.1-cut2, 9b7f515
+top registers against the target,      +10.6 ps         +3.7 ps          release-1.2, 63cd816
 ``axi_clk`` (estimate)
 =====================================  ===============  ===============  ==========================
 
@@ -202,7 +202,7 @@ The timing views are extracted models of the routed block, with these limits:
   same in the three views.
 * The top's view is built on the partition's timing model, not its netlist.
   Flat timing with the netlists and parasitics of both levels is the check
-  across the levels (run release-1.1-cut2).
+  across the levels (run release-1.2).
 * The SRAM models are typical only and carry a 10% derate at every corner, so
   every path through an SRAM is an estimate in every view.
 * Timing was repaired and signed off at SS and FF only. The TT view is
@@ -231,21 +231,31 @@ level's ECO sign-off configuration (``signoff/LEVEL.eco.toml``), whose
 ``[frozen]`` table holds every cell, its place and the base layers. A
 rehearsal at both levels changed no cell and rerouted 4 nets (runs eco-01 and eco-02).
 
+The hand-off of the top is its revision 2 (``doc/interface.rst``, Register
+map), made in this way on the base layout with five spare cells of groups
+g04 and g05 and 18 nets (run eco-03). Its GDS, LEF, netlist, timing views,
+SPEF and constraints are those of ``build/views/gondel_map``. Its ports, pins,
+outline, placement, clock tree and base layers equal the base's, so
+everything above holds for both revisions. The sign-off figures below
+(setup, hold, clock slew, power and drop) are those of revision 2, which equal
+the base's within 0.1 ps and 0.01 mW. Flat timing and the clock figures of the
+own checks were run on the base.
+
 Results
 -------
 
 =============================  ==============================  ==========================
 figure                         value                           run, commit
 =============================  ==============================  ==========================
-setup at SS (estimate)         +29.1 ps                        release-1.1-cut2, 9b7f515
-hold (estimate)                +32.9 ps SS, +11.6 ps FF        release-1.1-cut2, 9b7f515
-flat timing, setup             +25.2 ps SS, +333.4 ps FF       release-1.1-cut2, 9b7f515
-flat timing, hold              +33.0 ps SS, +11.1 ps FF        release-1.1-cut2, 9b7f515
-clock slew at TT               27.3 ps (limit 60 ps)           release-1.1-cut2, 9b7f515
-``clk`` insertion, SS and FF   400.4 ps, 232.8 ps              release-1.1-cut2, 9b7f515
-power, workload (estimate)     87.8 mW                         release-1.1-cut2, 9b7f515
-static drop, top (estimate)    1.19% VDD, 1.08% VSS            release-1.1-cut2, 9b7f515
-static drop, both levels       1.36% VDD, 1.31% VSS            release-1.1-cut2, 9b7f515
+setup at SS (estimate)         +44.3 ps                        release-1.2, 63cd816
+hold (estimate)                +32.2 ps SS, +9.4 ps FF         release-1.2, 63cd816
+flat timing, setup             +44.8 ps SS, +341.5 ps FF       release-1.2, 63cd816
+flat timing, hold              +32.3 ps SS, +9.4 ps FF         release-1.2, 63cd816
+clock slew at TT               27.1 ps (limit 60 ps)           release-1.2, 63cd816
+``clk`` insertion, SS and FF   420.5 ps, 248.1 ps              release-1.2, 63cd816
+power, workload (estimate)     87.6 mW                         release-1.2, 63cd816
+static drop, top (estimate)    1.19% VDD, 1.08% VSS            release-1.2, 63cd816
+static drop, both levels       1.37% VDD, 1.30% VSS            release-1.2, 63cd816
 (estimate)
 =============================  ==============================  ==========================
 

@@ -51,6 +51,9 @@ release-1.1-cut2       map_lane     sign-off    +129   0      +11    0         0
 release-1.1-cut2       gondel_map   sign-off    +29    0      +12    0         0      2,623   :doc:`release-1.1-cut2`
 eco-02                 map_lane     metal ECO   +129   0      +11    n/a       0      n/a     :doc:`eco-02`
 eco-02                 gondel_map   metal ECO   +29    0      +12    n/a       0      n/a     :doc:`eco-02`
-rc-03                  map_lane     sign-off    +140   0      +9     0         0      2,159   :doc:`rc-03`
-rc-03                  gondel_map   sign-off    +44    0      +9     0         0      n/a     :doc:`rc-03`
+rc-03                  map_lane     sign-off    +140   0      +9     0         0      2,076   :doc:`rc-03`
+rc-03                  gondel_map   sign-off    +44    0      +9     0         0      2,551   :doc:`rc-03`
+release-1.2            map_lane     sign-off    +140   0      +9     0         0      2,076   :doc:`release-1.2`
+release-1.2            gondel_map   sign-off    +44    0      +9     0         0      2,551   :doc:`release-1.2`
+eco-03                 gondel_map   metal ECO   +44    0      +9     n/a       0      2,551   :doc:`eco-03`
 =====================  ===========  ==========  =====  =====  =====  ========  =====  ======  ==============================
