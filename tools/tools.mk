@@ -13,7 +13,7 @@ define synth_rule
 $(BUILD)/$(1)/synth/synth.v: tools/synth.tcl $(TECH_DIR)/tech.tcl $(SDC_$(2)) $(RTL_$(1)) \
     $(call stamp,$(BUILD)/$(1)/synth/inputs.txt,$(SYNTH_TOOL) $(SYNTH_THREADS) $(RTL_$(1)))
 	@mkdir -p $$(@D)
-	$(SYNTH_TOOL) tools/synth.tcl $(2) $$(@D) $(TECH_DIR)/tech.tcl constraints/$(2).func.sdc $(SYNTH_THREADS) $(RTL_$(1)) \
+	$(SYNTH_TOOL) tools/synth.tcl $(2) $$(@D) $(TECH_DIR)/tech.tcl constraints/$(2)$(SDC_TAG).func.sdc $(SYNTH_THREADS) $(RTL_$(1)) \
 	    > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $$(@D)/synth.log
 	@cat $$(@D)/summary.txt
