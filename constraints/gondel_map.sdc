@@ -39,6 +39,12 @@ set_max_delay $core_period -ignore_clock_latency -from $fifo_read_side -to $fifo
 set_false_path -hold -from $fifo_write_side -to $fifo_read_capture
 set_false_path -hold -from $fifo_read_side -to $fifo_write_capture
 
+# port budgets in ps (doc/plan.rst, Port budgets): the base's, unless a speed grade's file has
+# set them before sourcing this one
+foreach {name value} {host 450 dac 500 strobe 450 scan 200 axi 900 sample 2000} {
+    if {![info exists budget($name)]} { set budget($name) $value }
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -57,19 +63,19 @@ set_false_path -hold -from $reset_pins
 
 # host link, west edge
 set host_inputs [get_ports {host_valid[*] host_data[*]}]
-set_input_delay {*}$outside -max 450 $host_inputs
+set_input_delay {*}$outside -max $budget(host) $host_inputs
 set_input_delay {*}$outside -min 0 $host_inputs
-set_output_delay {*}$outside -max 450 [get_ports {host_ready[*]}]
+set_output_delay {*}$outside -max $budget(host) [get_ports {host_ready[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {host_ready[*]}]
 
 # DAC, east edge
 set dac_outputs [get_ports {dac_valid[*] dac_code[*]}]
-set_output_delay {*}$outside -max 500 $dac_outputs
+set_output_delay {*}$outside -max $budget(dac) $dac_outputs
 set_output_delay {*}$outside -min 0 $dac_outputs
 
 # monitor strobe, south edge
 set strobe_outputs [get_ports {mon_strobe mon_strobe_tag[*] mon_strobe_lane[*] mon_strobe_symbol[*]}]
-set_output_delay {*}$outside -max 450 $strobe_outputs
+set_output_delay {*}$outside -max $budget(strobe) $strobe_outputs
 set_output_delay {*}$outside -min 0 $strobe_outputs
 
 # scan chains, south edge
@@ -101,34 +107,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$first ne $last} { error "scan chain $chain starts on $first and ends on $last" }
     lappend ::scan_ports($first) "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-proc scan_budgets {clock outside} {
+proc scan_budgets {clock outside budget} {
     if {![info exists ::scan_ports($clock)]} return
     set inputs [get_ports [lsearch -all -inline $::scan_ports($clock) scan_in*]]
     set outputs [get_ports [lsearch -all -inline $::scan_ports($clock) scan_out*]]
-    set_input_delay {*}$outside -max 200 $inputs
+    set_input_delay {*}$outside -max $budget $inputs
     set_input_delay {*}$outside -min 0 $inputs
-    set_output_delay {*}$outside -max 200 $outputs
+    set_output_delay {*}$outside -max $budget $outputs
     set_output_delay {*}$outside -min 0 $outputs
 }
-scan_budgets clk $outside
+scan_budgets clk $outside $budget(scan)
 
 # AXI4-Lite, south edge
 set outside [at_mean_arrival axi_clk]
 set axi_inputs [get_ports -filter {direction == input} s_axi_*]
-set_input_delay {*}$outside -max 900 $axi_inputs
+set_input_delay {*}$outside -max $budget(axi) $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
 set axi_outputs [get_ports -filter {direction == output} s_axi_*]
-set_output_delay {*}$outside -max 900 $axi_outputs
+set_output_delay {*}$outside -max $budget(axi) $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # scan chains on axi_clk
-scan_budgets axi_clk $outside
+scan_budgets axi_clk $outside $budget(scan)
 
 # monitor sample, south edge
 set outside [at_mean_arrival mon_clk]
 set sample_inputs [get_ports {mon_sample_valid mon_sample[*] mon_sample_tag[*]}]
-set_input_delay {*}$outside -max 2000 $sample_inputs
+set_input_delay {*}$outside -max $budget(sample) $sample_inputs
 set_input_delay {*}$outside -min 0 $sample_inputs
 
 # scan chains on mon_clk
-scan_budgets mon_clk $outside
+scan_budgets mon_clk $outside $budget(scan)

@@ -1,0 +1,3 @@
+# map_lane_1100 in shift mode: the base's constraints with the grade's port budgets
+source [file join [file dirname [info script]] map_lane_1100.sdc]
+source [file join [file dirname [info script]] map_lane.shift.sdc]
