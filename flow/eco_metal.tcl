@@ -159,6 +159,25 @@ proc edit_pin {term net} {
     foreach {object mark} $held { $object setDoNotTouch $mark }
 }
 
+# A net may be named by a pin that it reaches in the routed database, as @INSTANCE/PIN. Such a
+# name holds across layouts of the same netlist, where the names that repair gives its new
+# nets (netNNNN) do not. Each is resolved before the first edit.
+set named {}
+foreach edit $edits {
+    foreach word [lrange $edit 2 end] {
+        if {[string index $word 0] ne "@" || [dict exists $named $word]} continue
+        set term [find_pin [lindex $edit 0] [string range $word 1 end]]
+        if {$term eq ""} continue
+        if {[$term getNet] eq "NULL"} { fault "line [lindex $edit 0]: [string range $word 1 end] is not connected"; continue }
+        dict set named $word [[$term getNet] getName]
+        puts "net $word is [[$term getNet] getName]"
+    }
+}
+if {[llength $faults]} { stage_fail "$changes:\n[join $faults \n]" }
+set edits [lmap edit $edits {
+    lmap word $edit { expr {[dict exists $named $word] ? [dict get $named $word] : $word} }
+}]
+
 global_route -start_incremental
 set touched {}
 set opened {}

@@ -1,6 +1,8 @@
 # Revision 2 of the top, in metal on the routed base layout. Names are those of the base's
-# final netlist. The step_value registers drive their inverted value (QN), and the adder of
-# adapt_accum takes each step bit and its inverse through an AO32 mux.
+# final netlist, or a pin's net written @INSTANCE/PIN where the base's own name is one that
+# repair gave (netNNNN), which another layout of the base would not keep. The step_value
+# registers drive their inverted value (QN), and the adder of adapt_accum takes each step bit
+# and its inverse through an AO32 mux.
 
 # ADAPT_STEP above 8 acts as 8
 # Bit 3 stays. Bits 1 and 2 become sv & ~sv3 from the spare NOR2 pair of group g05, the
@@ -11,7 +13,7 @@ net eco_step2
 net eco_step2_n
 
 disconnect spare_g05_NOR2x1_0/A
-connect spare_g05_NOR2x1_0/A net7186
+connect spare_g05_NOR2x1_0/A @_11030_/A
 disconnect spare_g05_NOR2x1_0/B
 connect spare_g05_NOR2x1_0/B _03901_
 connect spare_g05_NOR2x1_0/Y eco_step1
@@ -20,7 +22,7 @@ connect spare_g05_INVx1_0/A eco_step1
 connect spare_g05_INVx1_0/Y eco_step1_n
 
 disconnect spare_g05_NOR2x1_1/A
-connect spare_g05_NOR2x1_1/A net7187
+connect spare_g05_NOR2x1_1/A @_11074_/A
 disconnect spare_g05_NOR2x1_1/B
 connect spare_g05_NOR2x1_1/B _03901_
 connect spare_g05_NOR2x1_1/Y eco_step2
