@@ -14,8 +14,11 @@ set lower [string tolower $corner]
 sta::set_thread_count [setting THREADS 4]
 
 # inputs
-set top_netlist [setting TOP_NETLIST $build/$top/final/final.v]
-set top_spef [setting TOP_SPEF $build/$top/views/${top}_$lower.spef]
+# A revision of the top made in metal alone (FLAT_STAGE, such as rev2) is timed from that
+# stage's netlist and parasitics.
+set stage [setting FLAT_STAGE ""]
+set top_netlist [setting TOP_NETLIST [expr {$stage eq "" ? "$build/$top/final/final.v" : "$build/$top/$stage/final.v"}]]
+set top_spef [setting TOP_SPEF [expr {$stage eq "" ? "$build/$top/views/${top}_$lower.spef" : "$build/$top/$stage/views/${top}_$lower.spef"}]]
 set partition_netlist [setting PARTITION_NETLIST $build/$partition/final/final.v]
 set partition_spef [setting PARTITION_SPEF $build/$partition/views/${partition}_$lower.spef]
 set folder [setting FLAT_DIR $build/$top/flat]
@@ -92,7 +95,7 @@ foreach copy $copies {
 
 # constraints of the top, with the tree built
 set ::clock_tree_built 1
-set sdc [setting FLAT_SDC constraints/$top.func.sdc]
+set sdc [setting FLAT_SDC constraints/$top[setting SDC_TAG ""].func.sdc]
 if {[catch {with_output_to_variable messages [list read_sdc $sdc]} message]} { fail "cannot read $sdc: $message" }
 set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing|no such).*$} $messages]
 if {[llength $unmatched]} { fail "$sdc names objects that do not exist:\n[join $unmatched \n]" }

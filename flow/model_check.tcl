@@ -18,14 +18,18 @@ if {$mode ni {func shift}} { fail "MODE must be func or shift, not '$mode'" }
 set tag [expr {$mode eq "func" ? $lower : "${mode}_$lower"}]
 
 # inputs, by default the final netlist and the views of the level
+# A level whose hand-off is a revision made in metal alone (VIEW_STAGE, such as rev2) is checked
+# on that stage's netlist and views.
 # Both modes share the parasitics of the corner. Above a partition the netlist side reads the
 # partition's model of the same mode, because the case values on its scan pins do not reach
 # into a model.
-set netlist [setting NETLIST $from/$level/final/final.v]
-set spef [setting SPEF $from/$level/views/${level}_$lower.spef]
-set model [setting MODEL $from/$level/views/${level}_$tag.lib]
+set stage [setting VIEW_STAGE ""]
+set base [expr {$stage eq "" ? "$from/$level" : "$from/$level/$stage"}]
+set netlist [setting NETLIST [expr {$stage eq "" ? "$base/final/final.v" : "$base/final.v"}]]
+set spef [setting SPEF $base/views/${level}_$lower.spef]
+set model [setting MODEL $base/views/${level}_$tag.lib]
 set partitions [setting PARTITIONS ""]
-set folder [setting CHECK_DIR $from/$level/model_check]
+set folder [setting CHECK_DIR $base/model_check]
 file mkdir $folder
 
 # A model differs from its netlist by no more than this in any slack or clock latency. The
@@ -164,7 +168,7 @@ set constraints [setting VIEWS_CONSTRAINTS constraints]
 set resolved $folder/constraints_$tag.sdc
 set ::skip_port_drivers 1
 if {$side eq "netlist"} {
-    read_constraints $constraints/$level.$mode.sdc
+    read_constraints $constraints/$level[setting SDC_TAG ""].$mode.sdc
     set_propagated_clock [all_clocks]
     write_sdc $resolved
 } else {
@@ -315,7 +319,7 @@ puts $out "model check of $level at $corner in mode $mode"
 puts $out "model        $model"
 puts $out "netlist      $netlist"
 puts $out "parasitics   $spef"
-puts $out "constraints  $constraints/$level.$mode.sdc, resolved in $resolved"
+puts $out "constraints  $constraints/$level[setting SDC_TAG ""].$mode.sdc, resolved in $resolved"
 puts $out "points       bare: ports ideal; driven: port drivers of $constraints/asap7.sdc"
 puts $out "difference   model minus netlist, in ps, of each port's worst slack (positive: model optimistic)"
 puts $out "             and of each clock's mean register latency; tolerance $tolerance ps"

@@ -11,9 +11,9 @@ BENCH_gondel_map_rev2 := $(addprefix $(REV2_DIR)/,$(BENCH_gondel_map))
 
 # patched copy
 $(RTL_gondel_map_rev2) $(BENCH_gondel_map_rev2) $(REV2_DIR)/design.json &: design.json $(REV2_PATCHES) \
-    $(RTL_gondel_map) $(BENCH_gondel_map) flow/patched_design.py
+    $(RTL_gondel_map_source) $(BENCH_gondel_map) flow/patched_design.py
 	rm -rf $(REV2_DIR)/rtl $(REV2_DIR)/tb && mkdir -p $(REV2_DIR)
-	cp --parents $(RTL_gondel_map) $(BENCH_gondel_map) $(REV2_DIR)/
+	cp --parents $(RTL_gondel_map_source) $(BENCH_gondel_map) $(REV2_DIR)/
 	for file in $(REV2_PATCHES); do patch -d $(REV2_DIR) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$file || exit 1; done
 	python3 flow/patched_design.py design.json $(REV2_DIR) > $(REV2_DIR)/design.json.new
 	mv $(REV2_DIR)/design.json.new $(REV2_DIR)/design.json

@@ -77,16 +77,23 @@ proc stage_save {stage} {
 # constraints
 # A name in the SDC that matches nothing is only a warning to the timer, so the warnings of
 # read_sdc are caught and any such one fails the stage.
+# A speed grade's constraints carry its tag (SDC_TAG, such as _1100) after the level's name.
+proc stage_sdc {mode} {
+    set tag [expr {[info exists ::env(SDC_TAG)] ? $::env(SDC_TAG) : ""}]
+    return constraints/$::level$tag.$mode.sdc
+}
+
 proc stage_constraints {{mode func}} {
     global level tech_dont_use
     tech_set_rc
     set_dont_use $tech_dont_use
-    tee -variable messages [list read_sdc constraints/$level.$mode.sdc]
+    set sdc [stage_sdc $mode]
+    tee -variable messages [list read_sdc $sdc]
     # With a second corner the timer also warns of arcs that one corner's library lacks
     # (STA-1122), which the SDC does not cause.
     set unmatched [regexp -all -inline -line {^(?!.*STA-1122).*(?:not found|does nothing|matches nothing|no such).*$} $messages]
     if {[llength $unmatched]} {
-        stage_fail "constraints/$level.$mode.sdc names objects that do not exist:\n[join $unmatched \n]"
+        stage_fail "$sdc names objects that do not exist:\n[join $unmatched \n]"
     }
     check_endpoints $mode
 }

@@ -88,12 +88,20 @@ CORNER=$(1) BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl FLAT_DIR=$(2) $(3) $(FL
     > $(2)/flat_$(1).log 2>&1
 endef
 
-flat-timing: $(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS))
-	@mkdir -p $(FLAT_DIR)
-	@status=0; for corner in $(FLAT_CORNERS); do \
-	    $(call flat_run,$$corner,$(FLAT_DIR)) || status=1; \
-	    grep -E '^(flat timing|annotation|boundary nets|host input hold|all setup|all hold|ERROR)' \
-	        $(FLAT_DIR)/flat_$$corner.log; done; exit $$status
+# The top's revision made in metal alone, where it has one, is timed as well, from its own
+# netlist and parasitics, into a folder of its own.
+FLAT_STAGES = base $(HANDOFF_STAGE_gondel_map)
+flat_stage_dir = $(if $(filter base,$(1)),$(FLAT_DIR),$(BUILD)/gondel_map/$(1)/flat)
+FLAT_STAGE_INPUTS = $(foreach stage,$(HANDOFF_STAGE_gondel_map),$(BUILD)/gondel_map/$(stage)/final.def \
+    $(foreach corner,$(FLAT_CORNERS),$(BUILD)/gondel_map/$(stage)/views/gondel_map_$(call lowercase,$(corner)).lib))
+
+flat-timing: $(filter-out $(wildcard $(FLAT_INPUTS) $(FLAT_STAGE_INPUTS)),$(FLAT_INPUTS) $(FLAT_STAGE_INPUTS))
+	@status=0; $(foreach stage,$(FLAT_STAGES), mkdir -p $(call flat_stage_dir,$(stage)); \
+	    for corner in $(FLAT_CORNERS); do \
+	    $(call flat_run,$$corner,$(call flat_stage_dir,$(stage)),$(if $(filter base,$(stage)),,FLAT_STAGE=$(stage))) || status=1; \
+	    echo "== $(stage) $$corner"; \
+	    grep -E '^(flat timing|netlists|annotation|boundary nets|clk mean|host input|DAC output|axi_clk to|clk to axi_clk|into the|out of the|all setup|all hold|ERROR)' \
+	        $(call flat_stage_dir,$(stage))/flat_$$corner.log; done;) exit $$status
 
 # Two bad inputs: the partition's parasitics given for the top, which must be refused, and the
 # partition's parasitics without the net of host_data[5], which leaves that boundary net of
@@ -118,30 +126,55 @@ flat-timing-selftest: $(filter-out $(wildcard $(FLAT_INPUTS)),$(FLAT_INPUTS))
 
 # whole sign-off
 # Every level is rebuilt as far as its inputs changed, to GDS with the ECO stage, and signed
-# off at its own level before the top, and the top's revision 2 after the base top. The
-# project's own checks and their self-tests follow.
+# off at its own level before the top, and the top's revision 2 after the base top. The base
+# and each speed grade (make GRADE=... signoff-levels, in its own build folder) run side by
+# side, each sign-off run on SIGNOFF_CORES cores. The project's own checks and their
+# self-tests follow, for the base and for each grade.
 # Each step runs even after one has failed, and the summary lists all of them.
-SIGNOFF_CORES = 12
+SIGNOFF_CORES = 7
 SIGNOFF_FLAGS ?=
 OWN_DIR = $(BUILD)/own_checks
-.PHONY: signoff own-checks
+STEP_TAG = $(if $(GRADE),grade$(GRADE)_)
+.PHONY: signoff signoff-levels signoff-base signoff-grades own-checks own-summary
 
 define own_step
 start=$$(date +%s); { $(2); } > $(OWN_DIR)/$(1).log 2>&1; status=$$?; \
     grep -v '^\[INFO' $(OWN_DIR)/$(1).log | tail -25; \
     if [ $$status -eq 0 ]; then result=passed; else result=failed; fi; \
-    echo "$(1) $$result $$(( $$(date +%s) - start ))" >> $(OWN_DIR)/steps.txt; echo "own: $(1) $$result"
+    echo "$(STEP_TAG)$(1) $$result $$(( $$(date +%s) - start ))" >> $(OWN_DIR)/steps.txt; echo "own: $(STEP_TAG)$(1) $$result"
 endef
 
 signoff:
+	@$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-grades; $(MAKE) --no-print-directory own-summary
+
+signoff-base:
 	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR) && : > $(OWN_DIR)/steps.txt
-	@$(call own_step,build_map_lane,$(MAKE) --no-print-directory final views LEVEL=map_lane)
-	@$(call own_step,signoff_map_lane,signoff run signoff/map_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/map_lane)
-	@$(call own_step,build_gondel_map,$(MAKE) --no-print-directory final views LEVEL=gondel_map)
-	@$(call own_step,signoff_gondel_map,signoff run signoff/gondel_map.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map)
-	@$(call own_step,build_gondel_map_rev2,$(MAKE) --no-print-directory rev2)
-	@$(call own_step,signoff_gondel_map_rev2,signoff run signoff/gondel_map_rev2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map_rev2)
+	@$(MAKE) --no-print-directory signoff-levels
 	@$(MAKE) --no-print-directory own-checks OWN_KEEP=1
+
+signoff-grades:
+	@for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade signoff-levels-fresh; \
+	    $(MAKE) --no-print-directory GRADE=$$grade own-checks OWN_KEEP=1; done
+
+signoff-levels-fresh:
+	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR) && : > $(OWN_DIR)/steps.txt
+	@$(MAKE) --no-print-directory signoff-levels
+
+# the levels of the base, or of the grade in GRADE, each built and then signed off
+signoff-levels:
+	@$(call own_step,build_map_lane,$(MAKE) --no-print-directory final views LEVEL=map_lane)
+	@$(call own_step,signoff_map_lane,signoff run signoff/map_lane$(SDC_TAG).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/map_lane)
+	@$(call own_step,build_gondel_map,$(MAKE) --no-print-directory $(if $(GRADE),rev2-sources) final views LEVEL=gondel_map)
+	@$(call own_step,signoff_gondel_map,signoff run signoff/gondel_map$(SDC_TAG).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map)
+	$(if $(REVISIONS),@$(call own_step,build_gondel_map_rev2,$(MAKE) --no-print-directory rev2))
+	$(if $(REVISIONS),@$(call own_step,signoff_gondel_map_rev2,signoff run signoff/gondel_map_rev2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map_rev2))
+
+# every step of the base and of each grade
+own-summary:
+	@cat $(OWN_DIR)/steps.txt $(foreach grade,$(GRADES),build/grade$(grade)/own_checks/steps.txt) | \
+	    awk '{ if ($$2 == "passed") passed++; else { failed++; names = names " " $$1 } } \
+	    END { printf "%d passed, %d failed%s\n", passed, failed, failed ? ":" names : ""; exit failed > 0 }'
 
 # Each self-test is a step of its own, so that it runs even where its check has failed.
 own-checks:
@@ -169,8 +202,8 @@ own-checks:
 	@$(call own_step,model_check,$(MAKE) --no-print-directory model-check)
 	@$(call own_step,model_check_selftest,$(MAKE) --no-print-directory model-check-selftest)
 	@$(call own_step,floorplan_map_lane,$(MAKE) --no-print-directory check-floorplan LEVEL=map_lane CHECK_STAGE=eco)
-	@$(call own_step,mutants_standin_map_lane,$(MAKE) --no-print-directory mutants-standin)
-	@$(call own_step,mutants_standin_map_lane_selftest,$(MAKE) --no-print-directory mutants-standin-selftest)
+	$(if $(GRADE),,@$(call own_step,mutants_standin_map_lane,$(MAKE) --no-print-directory mutants-standin))
+	$(if $(GRADE),,@$(call own_step,mutants_standin_map_lane_selftest,$(MAKE) --no-print-directory mutants-standin-selftest))
 	@$(call own_step,floorplan_map_lane_selftest,$(MAKE) --no-print-directory check-floorplan-selftest LEVEL=map_lane CHECK_STAGE=eco)
 	@awk '{ if ($$2 == "passed") passed++; else { failed++; names = names " " $$1 } } \
 	    END { printf "%d passed, %d failed%s\n", passed, failed, failed ? ":" names : ""; exit failed > 0 }' $(OWN_DIR)/steps.txt

@@ -132,11 +132,14 @@ model_tag = $(if $(filter shift,$(1)),shift_)$(call lowercase,$(2))
 check_mode = $(word 1,$(subst :, ,$(1)))
 check_corner = $(word 2,$(subst :, ,$(1)))
 check_tag = $(call model_tag,$(call check_mode,$(1)),$(call check_corner,$(1)))
+# The check reads each level's hand-off: its final layout and views, or those of the revision
+# that it hands off (HANDOFF_STAGE_LEVEL).
 model_check_env = LEVEL=$(1) MODE=$(2) CORNER=$(3) PARTITIONS="$(PARTITIONS_$(1))" BUILD=$(BUILD) VIEWS_FROM=$(VIEWS_FROM) \
-    VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) TECH_TCL=$(TECH_DIR)/tech.tcl
-model_check_inputs = $(foreach level,$(1),$(VIEWS_FROM)/$(level)/final/final.def \
-    $(foreach check,$(model_checks),$(VIEWS_FROM)/$(level)/views/$(level)_$(call check_tag,$(check)).lib) \
-    $(foreach corner,$(call lowercase,$(MODEL_CHECK_CORNERS) $(MODEL_CHECK_SHIFT_CORNERS)),$(VIEWS_FROM)/$(level)/views/$(level)_$(corner).spef))
+    VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) TECH_TCL=$(TECH_DIR)/tech.tcl VIEW_STAGE=$(HANDOFF_STAGE_$(1))
+handoff_folder = $(VIEWS_FROM)/$(1)$(if $(HANDOFF_STAGE_$(1)),/$(HANDOFF_STAGE_$(1)))
+model_check_inputs = $(foreach level,$(1),$(VIEWS_FROM)/$(level)/$(if $(HANDOFF_STAGE_$(level)),$(HANDOFF_STAGE_$(level))/final.def,final/final.def) \
+    $(foreach check,$(model_checks),$(call handoff_folder,$(level))/views/$(level)_$(call check_tag,$(check)).lib) \
+    $(foreach corner,$(call lowercase,$(MODEL_CHECK_CORNERS) $(MODEL_CHECK_SHIFT_CORNERS)),$(call handoff_folder,$(level))/views/$(level)_$(corner).spef))
 
 # model_check_pair LEVEL MODE CORNER FOLDER [SETTINGS]
 define model_check_pair
@@ -149,8 +152,8 @@ endef
 
 model-check: $(call model_check_inputs,$(view_levels))
 	@status=0; $(foreach level,$(view_levels),$(foreach check,$(model_checks), \
-	    ( $(call model_check_pair,$(level),$(call check_mode,$(check)),$(call check_corner,$(check)),$(VIEWS_FROM)/$(level)/model_check) ) || status=1; \
-	    f=$(VIEWS_FROM)/$(level)/model_check/check_$(call check_tag,$(check)).txt; \
+	    ( $(call model_check_pair,$(level),$(call check_mode,$(check)),$(call check_corner,$(check)),$(call handoff_folder,$(level))/model_check) ) || status=1; \
+	    f=$(call handoff_folder,$(level))/model_check/check_$(call check_tag,$(check)).txt; \
 	    [ ! -f $$f ] || grep -E 'FAIL|^model check of .*: ' $$f;)) exit $$status
 
 # The partition's FF model is checked as if it were its SS model. In shift mode the top's
@@ -165,7 +168,7 @@ model-check-selftest: $(call model_check_inputs,map_lane gondel_map)
 	    echo "model check self-test: the FF model fails as the SS model, as it must"; \
 	    else echo "model check self-test: the FF model was not caught"; status=1; fi; \
 	    folder=$(VIEWS_FROM)/gondel_map/model_check_selftest; \
-	    if ( $(call model_check_pair,gondel_map,shift,SS,$$folder,MODEL=$(VIEWS_FROM)/gondel_map/views/gondel_map_ss.lib) ); then \
+	    if ( $(call model_check_pair,gondel_map,shift,SS,$$folder,MODEL=$(call handoff_folder,gondel_map)/views/gondel_map_ss.lib) ); then \
 	    echo "model check self-test: the functional model passed as the shift-mode model"; exit 1; fi; \
 	    grep -E '^(bare|driven) +reset +setup' $$folder/check_shift_ss.txt; grep -A2 '^faults:' $$folder/check_shift_ss.txt; \
 	    if grep -Eq '^(bare|driven) +reset +setup .*FAIL' $$folder/check_shift_ss.txt && grep -Eq 'arcs differ by more than' $$folder/check_shift_ss.txt; then \

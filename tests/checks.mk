@@ -39,7 +39,7 @@ rm -rf $(RESET_X_DIR)/$(1) && mkdir -p $(RESET_X_DIR)/$(1)/rtl && cp $(RTL_gonde
     sed -i "$(3)" $(RESET_X_DIR)/$(1)/rtl/$(2) && \
     test $$(diff rtl/$(2) $(RESET_X_DIR)/$(1)/rtl/$(2) | grep -c '^<') -eq 1 \
     || { echo "reset-x-selftest: $(1) did not apply"; exit 1; }; \
-    if $(call reset_x_run,$(RESET_X_DIR)/$(1),$(addprefix $(RESET_X_DIR)/$(1)/,$(RTL_gondel_map)),$(4)); then \
+    if $(call reset_x_run,$(RESET_X_DIR)/$(1),$(addprefix $(RESET_X_DIR)/$(1)/rtl/,$(notdir $(RTL_gondel_map))),$(4)); then \
         echo "reset-x-selftest: FAILED, the check passed on $(1)"; exit 1; fi; \
     grep -q '$(5)' $(RESET_X_DIR)/$(1)/$(4).log || { echo "reset-x-selftest: FAILED, $(1) gave no '$(5)'"; exit 1; }; \
     echo "reset-x-selftest: $(1) fails as it must"
