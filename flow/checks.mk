@@ -38,6 +38,7 @@ ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/steps.txt
 	$(call ci_step,bench,signoff run signoff/gondel_map.toml -j $(CI_CORES) --only $(CI_BENCH_CHECKS) --out $(CI_DIR)/bench,signoff)
 	$(call ci_step,bench_rev2,$(MAKE) --no-print-directory rev2-sources && signoff run signoff/gondel_map_rev2.toml -j $(CI_CORES) --only $(CI_REVISION_CHECKS) --out $(CI_DIR)/bench_rev2,signoff)
+	$(call ci_step,design_grade1100,$(MAKE) --no-print-directory GRADE=1100 rev2-sources && signoff run signoff/gondel_map_1100.toml -j $(CI_CORES) --only design --out $(CI_DIR)/design_grade1100 && signoff run signoff/map_lane_1100.toml -j $(CI_CORES) --only design --out $(CI_DIR)/design_map_lane_1100,signoff)
 	$(call ci_step,stitch,$(MAKE) --no-print-directory stitch LEVEL=map_lane)
 	$(call ci_step,eq_stitch,$(MAKE) --no-print-directory eq LEVEL=map_lane NETLIST=$(BUILD)/map_lane/stitch/map_lane.v)
 	$(call ci_step,early_map_lane,signoff run signoff/map_lane.toml -j $(CI_CORES) --early $(BUILD)/map_lane/stitch/map_lane.def --out $(CI_DIR)/early_map_lane,signoff)
