@@ -24,7 +24,7 @@ check-targets-selftest: $(BUILD)/$(LEVEL)/eco/$(LEVEL).odb
 	    { echo "targets self-test: the bad database was not caught"; exit 1; }
 
 stage-margins:
-	python3 flow/stage_margins.py $(LEVEL)
+	python3 flow/stage_margins.py $(LEVEL) --reports $(BUILD)/$(LEVEL)/reports
 
 # the routed slacks 60 ps below their real value
 stage-margins-selftest:
