@@ -6,7 +6,8 @@ requirements with concrete cases, recomputing its budgets, and keeping only
 faults that could be shown. A second reading of the plan later added the cases
 S1 to S6. Each of these was fixed in the plan or the specification before
 the RTL was written. S7 was found after RTL freeze and changed the RTL, for
-the reason recorded in ``runs/rtl-01.rst``. The last column names the testbench run (``+test=`` of
+the reason recorded in ``runs/rtl-01.rst``. The plan of speed grade 1100 was read
+the same way before its constraints were written, which gave G1 to G3. The last column names the testbench run (``+test=`` of
 the top-level testbench), assertion or flow check that covers it.
 
 ==  ==========================================  ========  ==========================================  ==========================================
@@ -66,9 +67,25 @@ S5  The lane keeps adapted codes after the      medium    Turning adaptation off
 S6  Stale pipeline data enters the precoder     high      Every beat carries a live flag. The state   ``enable``, ``traffic``; gate-level runs
     state when a lane is enabled, shifting                 is 0 for the first live beat and advances   from random start states
     every later level by a constant.                       only on live beats.
-S7  The 8-bit tag wraps after 256 strobes. At  medium    Strobing waits while the tag that the next  ``tag_reuse`` (longest time-out, lost
-    a long time-out with a lost sample, a tag              strobe would take is outstanding. The       samples, shortest interval)
-    is issued again while still outstanding,               monitor's latency is bounded in the
-    and one sample retires both strobes against            specification.
-    the newer context.
+S7  The 8-bit tag wraps after 256 strobes. At   medium    Strobing waits while the tag that the next  ``tag_reuse`` (longest time-out, lost
+    a long time-out with a lost sample, a tag             strobe would take is outstanding. The       samples, shortest interval)
+    is issued again while still outstanding,              monitor's latency is bounded in the
+    and one sample retires both strobes                   specification.
+    against the newer context.
+G1  The testbench drives ``mon_clk`` at five    high      The grade's design description and          ``signoff/gondel_map_1100.toml`` bench and
+    core periods, 4.545 ns at 0.909 ns. Timed             constraints time ``mon_clk`` at 4.545 ns    power checks; the ``mon_clk`` group in the
+    at 5.0 ns, no bench run applies the design            (``constraints/gondel_map_1100.sdc``),      grade's timing (runs grade-01 and
+    description's period and the workload runs            which covers the ADC's 5.0 ns clock; the    release-1.3)
+    the clock faster than its constraint, so              locked 5.0 ns is a longest period.
+    the grade's top cannot sign off.
+G2  The partition's ``cfg_*`` and ``scan_*``    medium    Budgets set from the arrivals measured in   flat timing at SS and FF on the grade
+    budgets (600 and 500 ps) lie below what               the base's flat timing, less what the       (``make GRADE=1100 flat-timing``); budgets
+    the top delivers at lane 0's pins (about              grade's top takes back; the setup check     and arrivals in the plan's section Speed
+    690 ps), so a partition that passes its               from ``scan_in`` is false in functional     grade 1100 (runs grade-01 and release-1.3)
+    own run at 0.909 ns fails flat.                       mode. The partition is laid out anew at
+                                                          0.909 ns.
+G3  Goals bounding only area let a grade move   low       Width and height of both outlines locked    the locked width and height goals of each
+    the east pins and the reserved M7 bands.              at the released values; pins, M7 bands and  grade run
+                                                          M8/M9 straps come from the base's
+                                                          floorplan scripts.
 ==  ==========================================  ========  ==========================================  ==========================================

@@ -410,13 +410,18 @@ shift  same                                same                          1,393  
                                                                                       pins to every reset net
 both   false path, hold only               the three reset pins          5, 1,394   asynchronous pins, no launch edge
 func   case analysis 0                     ``scan_mode``, ``scan_en``    n/a        functional mode
+func   false path, setup only              ``scan_in`` ports             one a      no flop captures ``SI`` with ``scan_en``
+                                                                         chain      at 0; the library's ``SI`` arc has no
+                                                                                    condition (Speed grade 1100, Scan data in
+                                                                                    functional mode)
 shift  case analysis 1                     ``scan_mode``, ``scan_en``    n/a        chains shifting, gates open, resets
                                                                                       bypassed
 =====  ==================================  ============================  =========  ===========================================
 
 The crossing bounds name the FIFO's own registers, so any other path between
 ``clk`` and ``mon_clk`` is timed as an ordinary path and fails visibly. The
-partition has only the two case analyses of its modes. The scan chains are
+partition has only the two case analyses of its modes and the functional
+false path from ``scan_in``. The scan chains are
 timed on the clock of their registers, which the top constraints find by
 tracing each chain's ports to its first and last register.
 
@@ -855,3 +860,119 @@ the final routes do not detour, are the concerns that "Challenges of FPGA
 Physical Design" describes in its sections II (placement) and III (routing).
 The reserved M7 bands at the top are such a reservation, made in the
 floorplan rather than left to the router.
+
+Speed grade 1100
+----------------
+
+The grade runs the core clock at 1.1 GHz (70.4 GBd and 193.6 Gb/s per optical
+lane, still 176 host bits per cycle) with the function of revision 2 of the
+top (:doc:`interface`). Its levels are ``map_lane_1100``, the partition's
+released RTL laid out anew at 0.909 ns and placed four times, and
+``gondel_map_1100``, the top laid out anew from revision 2's sources. Both
+keep the released outlines (109.728 x 87.480 um and 120.528 x 424.410 um,
+locked as width and height), the port pins, the reserved M7 bands and the
+M8/M9 straps, because they are built by the same floorplan scripts as the
+base. ``make GRADE=1100 ...`` builds any target of the grade in
+``build/grade1100``, and ``signoff/map_lane_1100.toml`` and
+``signoff/gondel_map_1100.toml`` judge it.
+
+=========  ========  ==========  =================================================
+clock      base      grade 1100  note
+=========  ========  ==========  =================================================
+clk        1.000 ns  0.909 ns
+axi_clk    2.000 ns  1.818 ns    clk divided by two, same origin
+mon_clk    5.0 ns    4.545 ns    five core periods, as the testbench drives it; it
+                                 covers the ADC's 5.0 ns clock (finding G1)
+shift      10 ns     10 ns       every clock
+=========  ========  ==========  =================================================
+
+Uncertainty stays 30 ps for setup and 8 ps for hold, and the derates, corners
+and the SRAM derate are the base's. The grade's constraint files
+(``constraints/*_1100*.sdc``) set the periods and budgets and then source the
+base's files of each mode and interface, whose values are otherwise the base's.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top keeps the base's share of each period outside the block:
+
+==============================  ========  =========  ==========  ======================
+top ports                       clock     input      output      share
+==============================  ========  =========  ==========  ======================
+``host_valid``, ``host_data``   clk       409 ps                 45% of clk
+``host_ready``                  clk                  409 ps      45% of clk
+``dac_code``, ``dac_valid``     clk                  455 ps      50% of clk
+``mon_strobe*``                 clk                  409 ps      45% of clk
+``mon_sample*``                 mon_clk   2.0 ns                 the ADC's, unchanged
+``s_axi_*``                     axi_clk   818 ps     818 ps      45% of axi_clk
+``scan_*``                      clk       200 ps     200 ps      the test controller's
+==============================  ========  =========  ==========  ======================
+
+The partition's host and DAC budgets add the 50 ps of the strip buffer and
+its wire to the top's, as in the base. Its configuration, tap, reset and scan
+budgets follow from what the top delivers at the partition pins (finding G2).
+The base's flat timing at SS (release 1.2 build) gave these latest arrivals
+after the mean ``clk`` arrival at the first cell behind each pin, and the
+grade's own flat timing (run grade-01) those of the grade's top:
+
+==========================  =====================  =====================  =======  ============================================
+partition pins              base, lanes 0-3 (ps)   grade, lanes 0-3 (ps)  budget   derivation
+==========================  =====================  =====================  =======  ============================================
+``host_*`` in               577, 577, 577, 578     530, 527, 526, 531     459 ps   409 ps at the top plus 50 ps
+``host_ready``                                                            459 ps   409 ps at the top plus 50 ps
+``dac_*``                                                                 505 ps   455 ps at the top plus 50 ps
+``cfg_*``, ``tap_*`` in     699, 600, 520, 264     650, 546, 415, 269     680 ps   the base's 699 ps at lane 0, less 20 ps that
+                                                                                   repeaters and layer assignment on the long
+                                                                                   top runs take back
+``cfg_*``, ``tap_*`` out                                                  650 ps   the top's paths from the pins to its
+                                                                                   registers took up to 710 ps in the base
+``rst_n``                   290, 158, 171, 160     392, 160, 170, 160     600 ps   the base's; delivered well inside it
+``scan_in``                 686, 704, 629, 326     setup check false      720 ps   the latest arrival; in functional mode the
+                                                                                   setup check from ``scan_in`` is false
+``scan_out``                                                              500 ps   the base's; shift mode runs at 10 ns
+==========================  =====================  =====================  =======  ============================================
+
+The host arrivals include the partition's own input buffer. At lane 0 the
+configuration ports then leave the partition 909 - 680 - 30 = 199 ps for its
+input buffer, wire and register setup, against about 200 ps that the base's
+partition used behind the same pins. Whether a partition that passes its own
+run also passes across the boundary is judged by flat timing at SS and FF on
+the grade (``make GRADE=1100 flat-timing``), never by the partition's run
+alone.
+
+Scan data in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst functional path of the base top in release 1.2 was ``scan_in[4]``
+into lane 0 (+44.3 ps), although ``scan_en`` is held at 0 in that mode. The
+library's scan flip-flops check ``SI`` against the clock by three setup arcs:
+two conditioned on ``SE`` and one without a condition. Case analysis removes
+the first two, and the third keeps a setup check on every ``scan_in`` wire,
+and through it on the partition's timing model. In functional mode no flop
+captures ``SI``: the layout's scan enable check (``check_scan_enable`` in
+``flow/stage.tcl``) proves at every stage that ``scan_en`` reaches every scan
+flop's ``SE`` and every partition's ``scan_en`` pin through buffers and an
+even number of inverters alone. The functional constraints of both levels
+and both grades therefore declare the setup check from the ``scan_in`` ports
+false; the hold check stays, and shift mode times the same paths in full.
+At 0.909 ns the path would have been about 47 ps short.
+
+Margins and closure
+~~~~~~~~~~~~~~~~~~~
+
+The grade has the base's own checks and bars: flat timing at SS and FF, stage
+margins within 25 ps, RC correlation within 10% on the routed partition,
+insertion and skew, at most 28% SLVT at each level, spares of about 2%, the
+drop sum (0.5% in the partition, 2.5% at the top, 3% per rail), timing models
+within 10 ps, scan shift and the four-state reset run. Power counts each SRAM
+at its full-read-rate figure times 1.1: 1.32 mW per 256x32 and 2.2 mW per
+256x64.
+
+Closure follows the plan's order, and each step is a run record
+(``runs/grade-NN.rst``): SLVT within the cap where paths need it (the repair
+stage swaps cells to SLVT only where setup still fails, and returns every
+SLVT cell that its paths do not need), then sizing and repeaters with layer
+assignment on the long top nets, useful skew within the skew limit, and
+placement. An RTL change for the grade is made only for a path class that
+three physical attempts have not closed, as a patch applied like revision
+2's.
