@@ -41,6 +41,13 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode the reset synchronizers pass the reset pins directly, which the tester holds inactive while the chains shift"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is held at 0 and reaches every scan flop's SE and each partition's scan_en pin through buffers alone, so no flop captures the scan data; the constraints declare the setup check from scan_in false in this mode for that reason (doc/plan.rst, Scan data in functional mode) and keep its hold check, and shift mode times the chains on clk"
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
