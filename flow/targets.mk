@@ -163,9 +163,9 @@ signoff-levels-fresh:
 
 # the levels of the base, or of the grade in GRADE, each built and then signed off
 signoff-levels:
-	@$(call own_step,build_map_lane,$(MAKE) --no-print-directory final views LEVEL=map_lane)
+	@$(call own_step,build_map_lane,$(MAKE) --no-print-directory $(if $(GRADE),rev2-sources) final views LEVEL=map_lane)
 	@$(call own_step,signoff_map_lane,signoff run signoff/map_lane$(SDC_TAG).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/map_lane)
-	@$(call own_step,build_gondel_map,$(MAKE) --no-print-directory $(if $(GRADE),rev2-sources) final views LEVEL=gondel_map)
+	@$(call own_step,build_gondel_map,$(MAKE) --no-print-directory final views LEVEL=gondel_map)
 	@$(call own_step,signoff_gondel_map,signoff run signoff/gondel_map$(SDC_TAG).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map)
 	$(if $(REVISIONS),@$(call own_step,build_gondel_map_rev2,$(MAKE) --no-print-directory rev2))
 	$(if $(REVISIONS),@$(call own_step,signoff_gondel_map_rev2,signoff run signoff/gondel_map_rev2.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/gondel_map_rev2))

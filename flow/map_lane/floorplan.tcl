@@ -57,7 +57,15 @@ set utilization 0.53
 set growth 1.10
 set tap_area [expr {$rows * 10 * [um2 $tap_master]}]
 set planned_area [expr {($cell_area + $scan_area) * $growth + $tap_area + $macro_area}]
-set core_width [snap [expr {$planned_area / $utilization / $core_height}] 0.432]
+set derived_width [snap [expr {$planned_area / $utilization / $core_height}] 0.432]
+# The outline was fixed at RTL freeze and is the chip slot of every release and speed grade
+# (doc/plan.rst, Outline). The derivation checks that the planned cells fit it: a netlist of
+# another grade that needs more than 55% of the released core stops here.
+set core_width 107.568
+if {$planned_area / $core_width / $core_height > 0.55} {
+    stage_fail [format "planned %.1f um2 needs a core %.3f um wide, over 55%% of the released %.3f um" \
+        $planned_area $derived_width $core_width]
+}
 
 # outline
 set margin 1.08
@@ -79,6 +87,7 @@ puts $outline [format "planned total             %8.1f um2" $planned_area]
 puts $outline [format "core %.3f x %.3f um (%d rows) = %.1f um2, %.1f%% planned" \
     $core_width $core_height $rows [expr {$core_width * $core_height}] \
     [expr {100 * $planned_area / $core_width / $core_height}]]
+puts $outline [format "derived core width %.3f um, released %.3f um" $derived_width $core_width]
 puts $outline [format "die  %.3f x %.3f um" $die_width $die_height]
 close $outline
 
