@@ -32,7 +32,10 @@ line                              edit
 
 A pin that is on a net, such as a spare input on its tie net, must be disconnected before it
 is connected elsewhere. A net that the router cannot keep as it is, such as one whose pin it
-can no longer reach, can be named in a ``reroute`` line.
+can no longer reach, can be named in a ``reroute`` line. Where NET is written ``@INSTANCE/PIN`` it is the net
+that reaches that pin in the routed database, read before the first edit. A change file
+then holds across layouts of the same netlist, where the names that repair gives its own
+nets (``netNNNN``) change; revision 2 names its two step nets so.
 
 Refusals
 --------
