@@ -158,7 +158,9 @@ model-check: $(call model_check_inputs,$(view_levels))
 
 # The partition's FF model is checked as if it were its SS model. In shift mode the top's
 # functional model stands in for its shift-mode model, because only the top differs between
-# the modes (the reset bypass). The partition's two models differ by under 1 ps.
+# the modes (the reset bypass). The partition's two models differ by under 1 ps. The
+# functional model also lacks the scan_in setup arcs, which are false in functional mode, so
+# either fault counts beside the reset pins' setup.
 model-check-selftest: $(call model_check_inputs,map_lane gondel_map)
 	@folder=$(VIEWS_FROM)/map_lane/model_check_selftest; status=0; \
 	    if ( $(call model_check_pair,map_lane,func,SS,$$folder,MODEL=$(VIEWS_FROM)/map_lane/views/map_lane_ff.lib) ); then \
@@ -171,7 +173,8 @@ model-check-selftest: $(call model_check_inputs,map_lane gondel_map)
 	    if ( $(call model_check_pair,gondel_map,shift,SS,$$folder,MODEL=$(call handoff_folder,gondel_map)/views/gondel_map_ss.lib) ); then \
 	    echo "model check self-test: the functional model passed as the shift-mode model"; exit 1; fi; \
 	    grep -E '^(bare|driven) +reset +setup' $$folder/check_shift_ss.txt; grep -A2 '^faults:' $$folder/check_shift_ss.txt; \
-	    if grep -Eq '^(bare|driven) +reset +setup .*FAIL' $$folder/check_shift_ss.txt && grep -Eq 'arcs differ by more than' $$folder/check_shift_ss.txt; then \
+	    if grep -Eq '^(bare|driven) +reset +setup .*FAIL' $$folder/check_shift_ss.txt && \
+	        grep -Eq 'arcs differ by more than|the model has no arc where the netlist is timed' $$folder/check_shift_ss.txt; then \
 	    echo "model check self-test: the functional model fails as the shift-mode model, as it must"; \
 	    else echo "model check self-test: the functional model was not caught"; status=1; fi; \
 	    exit $$status
