@@ -12,7 +12,7 @@ Views
 -----
 
 ``make views`` copies the hand-off files of both levels to
-``build/views/LEVEL/``, with a ``README.rst`` that states the commit they
+``build/views/LEVEL/`` (``build/grade1100/views/LEVEL/`` for speed grade 1100), with a ``README.rst`` that states the commit they
 were copied at. For the top:
 
 ==================================  =====================================================
@@ -47,7 +47,8 @@ Outline and pins
 
 The die is 120.528 um wide and 424.410 um tall, 51,153 um2, and its
 partitions are 109.728 um by 87.480 um, 9,599 um2, with a 1.104 um channel
-between the partition's SRAM rows (run release-1.2, commit 63cd816).
+between the partition's SRAM rows (run release-1.3, commit d2520e7; the
+grade's levels have the same outlines).
 
 ===============================================  ======  ========  ===================================
 ports                                            edge    layer     position
@@ -110,11 +111,20 @@ Every rising edge of ``axi_clk`` must coincide with a rising edge of ``clk``
 at the block's pins. The constraints create ``axi_clk`` on its pin with the
 same origin as ``clk``, and the paths between the two are timed as
 synchronous, with no synchronizer. An offset between the two pins therefore
-adds to the skew across the 2:1 handover. The smallest handover slacks in
-flat timing were +39.9 ps (hold from ``axi_clk`` to ``clk``) and +36.2 ps
-(hold from ``clk`` to ``axi_clk``) at FF, and +41.3 ps (setup from
-``axi_clk`` to ``clk``) at SS (run release-1.1-cut2, commit 9b7f515). No
-limit for the offset has been set.
+adds to the skew across the 2:1 handover. Flat timing prints the handover
+slacks of each level (run release-1.3, commit d2520e7):
+
+============================  ===============  ===============  ===============
+handover                      base top         revision 2       grade 1100
+============================  ===============  ===============  ===============
+setup ``axi_clk`` to ``clk``  +79.7 ps SS      +79.6 ps SS      +102.5 ps SS
+setup ``clk`` to ``axi_clk``  +272.9 ps SS     +272.9 ps SS     +232.8 ps SS
+hold ``axi_clk`` to ``clk``   +36.9 ps FF      +36.9 ps FF      +37.9 ps FF
+hold ``clk`` to ``axi_clk``   +28.4 ps FF      +28.4 ps FF      +22.0 ps FF
+============================  ===============  ===============  ===============
+
+No limit for the offset between the two clock pins has been set; the smallest
+hold slack above is what such an offset may take.
 
 Inside the block every ``clk`` and ``axi_clk`` register is clocked at one
 insertion target, the mean arrival at the partitions' registers. The timing
@@ -124,11 +134,11 @@ balance the block's clock pins, not its registers.
 =====================================  ===============  ===============  ==========================
 figure                                 SS               FF               run, commit
 =====================================  ===============  ===============  ==========================
-insertion target, ``clk`` pin to the   416.7 ps         251.1 ps         release-1.2, 63cd816
+insertion target, ``clk`` pin to the   417.4 ps         251.1 ps         release-1.3, d2520e7
 partitions' registers (estimate)
-top registers against the target,      +3.8 ps          -3.1 ps          release-1.2, 63cd816
+top registers against the target,      +2.1 ps          -5.1 ps          release-1.3, d2520e7
 ``clk`` (estimate)
-top registers against the target,      +10.6 ps         +3.7 ps          release-1.2, 63cd816
+top registers against the target,      +10.5 ps         +2.9 ps          release-1.3, d2520e7
 ``axi_clk`` (estimate)
 =====================================  ===============  ===============  ==========================
 
@@ -202,7 +212,8 @@ The timing views are extracted models of the routed block, with these limits:
   same in the three views.
 * The top's view is built on the partition's timing model, not its netlist.
   Flat timing with the netlists and parasitics of both levels is the check
-  across the levels (run release-1.2).
+  across the levels (run release-1.3), on the base top, on revision 2 and on
+  the grade's top.
 * The SRAM models are typical only and carry a 10% derate at every corner, so
   every path through an SRAM is an estimate in every view.
 * Timing was repaired and signed off at SS and FF only. The TT view is
@@ -233,13 +244,15 @@ rehearsal at both levels changed no cell and rerouted 4 nets (runs eco-01 and ec
 
 The hand-off of the top is its revision 2 (``doc/interface.rst``, Register
 map), made in this way on the base layout with five spare cells of groups
-g04 and g05 and 18 nets (run eco-03). Its GDS, LEF, netlist, timing views,
+g04 and g05 and 18 nets (run eco-03), and made again by the same change file
+on the base laid out anew for release 1.3, 19 nets rerouted (run release-1.3). Its GDS, LEF, netlist, timing views,
 SPEF and constraints are those of ``build/views/gondel_map``. Its ports, pins,
 outline, placement, clock tree and base layers equal the base's, so
 everything above holds for both revisions. The sign-off figures below
 (setup, hold, clock slew, power and drop) are those of revision 2, which equal
-the base's within 0.1 ps and 0.01 mW. Flat timing and the clock figures of the
-own checks were run on the base.
+the base's within 0.1 ps and 0.01 mW. Flat timing runs on both and gives the
+same slacks within 0.1 ps; the clock figures of the own checks were run on
+the base.
 
 Results
 -------
@@ -247,18 +260,48 @@ Results
 =============================  ==============================  ==========================
 figure                         value                           run, commit
 =============================  ==============================  ==========================
-setup at SS (estimate)         +44.3 ps                        release-1.2, 63cd816
-hold (estimate)                +32.2 ps SS, +9.4 ps FF         release-1.2, 63cd816
-flat timing, setup             +44.8 ps SS, +341.5 ps FF       release-1.2, 63cd816
-flat timing, hold              +32.3 ps SS, +9.4 ps FF         release-1.2, 63cd816
-clock slew at TT               27.1 ps (limit 60 ps)           release-1.2, 63cd816
-``clk`` insertion, SS and FF   420.5 ps, 248.1 ps              release-1.2, 63cd816
-power, workload (estimate)     87.6 mW                         release-1.2, 63cd816
-static drop, top (estimate)    1.19% VDD, 1.08% VSS            release-1.2, 63cd816
-static drop, both levels       1.37% VDD, 1.30% VSS            release-1.2, 63cd816
+setup at SS (estimate)         +46.1 ps                        release-1.3, d2520e7
+hold (estimate)                +32.0 ps SS, +11.4 ps FF        release-1.3, d2520e7
+flat timing, setup             +42.3 ps SS, +340.7 ps FF       release-1.3, d2520e7
+flat timing, hold              +32.3 ps SS, +8.9 ps FF         release-1.3, d2520e7
+clock slew at TT               21.9 ps (limit 60 ps)           release-1.3, d2520e7
+``clk`` insertion, SS and FF   419.5 ps, 246.0 ps              release-1.3, d2520e7
+power, workload (estimate)     87.7 mW                         release-1.3, d2520e7
+static drop, top (estimate)    1.19% VDD, 1.08% VSS            release-1.3, d2520e7
+static drop, both levels       1.37% VDD, 1.30% VSS            release-1.3, d2520e7
 (estimate)
 =============================  ==============================  ==========================
 
 The top's setup and hold rest on the partition's timing model, and power and
 drop on the typical-only SRAM models, so all of them are estimates. Flat
 timing takes the SRAMs from the same models.
+
+Speed grade 1100
+----------------
+
+The grade ``gondel_map_1100`` is the same block at a 1.1 GHz core clock: the
+function of revision 2 (``ID`` reads 0x474D0240), the same outline, pins,
+reserved M7 bands, M8/M9 supply straps and bump sites, four ``map_lane_1100``
+inside (``doc/plan.rst``, Speed grade 1100). ``make GRADE=1100 views``
+builds its hand-off views in ``build/grade1100/views/LEVEL/``, with the same
+files as the base's, and ``make GRADE=1100 model-check`` checks its timing
+models. Its clocks are ``clk`` at 0.909 ns, ``axi_clk`` at 1.818 ns with the
+same origin, and ``mon_clk`` timed at 4.545 ns, which covers the 200 MHz ADC
+clock. Its port budgets keep the base's share of the period outside the
+block: 409 ps for the host link and the monitor strobe, 455 ps for the DAC,
+818 ps for AXI, 2.0 ns for the monitor samples and 200 ps for scan.
+
+=============================  ==============================  ==========================
+figure                         value                           run, commit
+=============================  ==============================  ==========================
+setup at SS (estimate)         +34.2 ps                        release-1.3, d2520e7
+hold (estimate)                +28.4 ps SS, +12.2 ps FF        release-1.3, d2520e7
+flat timing, setup             +28.7 ps SS, +288.2 ps FF       release-1.3, d2520e7
+flat timing, hold              +28.8 ps SS, +12.2 ps FF        release-1.3, d2520e7
+clock slew at TT               22.7 ps (limit 60 ps)           release-1.3, d2520e7
+``clk`` insertion, SS and FF   384.8 ps, 228.0 ps              release-1.3, d2520e7
+power, workload (estimate)     96.2 mW                         release-1.3, d2520e7
+static drop, top (estimate)    1.31% VDD, 1.19% VSS            release-1.3, d2520e7
+static drop, both levels       1.49% VDD, 1.42% VSS            release-1.3, d2520e7
+(estimate)
+=============================  ==============================  ==========================
