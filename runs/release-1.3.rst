@@ -16,7 +16,10 @@ project, with an empty home folder and an empty ``build/``:
    and wrote the rows of ``runs/signoff.csv``.
 2. ``signoff run signoff/NAME.toml --release`` applied the release bars to each
    level in its own output folder, each started as soon as that level's run in
-   step 1 had ended, two or three at a time on 4 or 5 cores each.
+   step 1 had ended, two or three at a time on 4 or 5 cores each. They took
+   5,934 s (``map_lane``), 6,302 s (``map_lane_1100``), 4,140 s
+   (``gondel_map``), 4,096 s (``gondel_map_1100``) and 4,619 s (revision 2),
+   side by side with step 1.
 
 The design is not signed off. The release bars fail at every level on the
 items that stand in ``signoff/pending``.
@@ -35,6 +38,8 @@ Verdicts
     SIGNOFF FAIL map_lane_1100 (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL gondel_map (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL gondel_map_1100 (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL gondel_map_rev2 (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+
 
 The lines with OPEN are from ``make signoff``, the others from the release
 bars, where the record check compared the figures with the rows that step 1
