@@ -35,7 +35,12 @@ read_sdc -read_dir /opt/signoff $sdc
 set gates [get_cells -hierarchical *.u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
-synthesize -stages $out/stages -removed $out/removed.txt
+# The base partition is built with a price on switching power (doc/plan.rst, Power recovery).
+# The top keeps its netlist, whose cell names revision 2's change file uses, and a speed
+# grade keeps the balanced goal.
+set grade [expr {[info exists ::env(SDC_TAG)] ? $::env(SDC_TAG) : ""}]
+set goal [expr {$level eq "map_lane" && $grade eq "" ? {-power 1} : {}}]
+synthesize {*}$goal -stages $out/stages -removed $out/removed.txt
 
 write_netlist $out/synth.v
 report_results > $out/results.txt
