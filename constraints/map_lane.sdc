@@ -11,7 +11,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 # port budgets in ps (doc/plan.rst, Port budgets): the base's, unless a speed grade's file has
 # set them before sourcing this one
-foreach {name value} {host 500 dac 550 south_in 600 south_out 600 reset 600 scan_in 500 scan_out 500} {
+# The south inputs and outputs and scan_in take what the top delivers at the partition pins in
+# the base's flat timing (release 1.3: up to 699 ps in, 710 ps out, 704 ps on scan_in), so that
+# the partition's own slack on them is that of the flat paths.
+foreach {name value} {host 500 dac 550 south_in 700 south_out 710 reset 600 scan_in 720 scan_out 500} {
     if {![info exists budget($name)]} { set budget($name) $value }
 }
 

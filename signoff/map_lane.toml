@@ -44,13 +44,13 @@ output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.60]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name = "tap_*"
-input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.60]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name = "rst_n"
@@ -58,7 +58,7 @@ input_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.50]
+input_ns = [0.0, 0.72]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
