@@ -1,6 +1,7 @@
 set corners {SS FF}
 source flow/stage.tcl
 source flow/corners.tcl
+source flow/recovery.tcl
 
 stage_open dplace
 stage_constraints
@@ -8,13 +9,14 @@ placement_estimate
 
 # clock tree
 # The tree is priced on M5, where its trunks run, in place of the platform's estimate of
-# 51 ohm/um. Without a skew limit the builder trades skew for slack. The leaves aim at 40 ps
-# at SS, about 30 ps at TT against the sign-off limit of 60 ps.
+# 51 ohm/um. Without a skew limit the builder trades skew for slack. Slew target and cells
+# are the power recovery's settings.
 set_wire_rc -clock -layer M5
-set clock_slew_target 40
+set clock_slew_target [recovery_setting clock_slew]
 set_max_transition $clock_slew_target -clock_path [all_clocks]
-clock_tree_synthesis -buf_list $tech_clock_buffers -root_buf [lindex $tech_clock_buffers end] \
-    -max_skew 30
+set clock_buffers [recovery_setting clock_buffers]
+if {$clock_buffers eq ""} { set clock_buffers $tech_clock_buffers }
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew 30
 tree_constraints placement_estimate
 check_sram_clock
 report_corners cts_tree
@@ -24,8 +26,9 @@ report_corners cts_tree
 # reads worse in flat timing at the top.
 set hold_margin 10
 repair_timing -setup
+recover_power cts
 tighten_input_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} { stage_fail "placement is not legal: $message" }

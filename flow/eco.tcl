@@ -2,6 +2,7 @@ set corners {SS FF}
 set partition_views 1
 source flow/stage.tcl
 source flow/corners.tcl
+source flow/recovery.tcl
 
 stage_open route
 set parasitics [list read_spef $build/$level/route/$level.spef]
@@ -104,7 +105,7 @@ if {$trim_cell ne ""} {
 if {$setup < 0} { repair_timing -setup -skip_cell_moves -skip_buffer_removal }
 if {$hold < 0} {
     tighten_input_hold
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
 }
 
 set locked {}

@@ -4,7 +4,7 @@ OPENROAD ?= openroad
 
 # A level is laid out once it has a floorplan script.
 LAYOUT_LEVELS := $(patsubst flow/%/floorplan.tcl,%,$(wildcard flow/*/floorplan.tcl))
-LAYOUT_COMMON = flow/stage.tcl $(TECH_DIR)/tech.tcl $(ESTIMATE_HOOK)
+LAYOUT_COMMON = flow/stage.tcl flow/recovery.tcl $(TECH_DIR)/tech.tcl $(ESTIMATE_HOOK)
 
 # The top places the partitions as abstracts of their placed layout.
 PARTITIONS_gondel_map = map_lane

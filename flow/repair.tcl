@@ -1,4 +1,5 @@
 source flow/stage.tcl
+source flow/recovery.tcl
 
 stage_open stitch
 stage_constraints
@@ -19,6 +20,8 @@ if {[worst_slack -max] < 0} {
     set_dont_use $tech_dont_use
     repair_timing -setup -sequence vt_swap
 }
+set_dont_use $slvt
+recover_power repair
 source flow/vt_cap.tcl
 
 global_connect

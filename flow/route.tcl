@@ -2,6 +2,7 @@ set corners {SS FF}
 set partition_views 1
 source flow/stage.tcl
 source flow/corners.tcl
+source flow/recovery.tcl
 
 stage_open cts
 tree_constraints placement_estimate
@@ -44,7 +45,7 @@ set repaired [expr {$setup < 0 || [worst_slack -min] < 0}]
 if {$repaired} {
     global_route -start_incremental
     if {$setup < 0} { repair_timing -setup }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     global_route -end_incremental
 }

@@ -1,5 +1,6 @@
 source flow/stage.tcl
 source flow/corners.tcl
+source flow/recovery.tcl
 source flow/$level/clocks.tcl
 
 # corners
@@ -184,10 +185,12 @@ proc output_net {name} {
 
 set branch_nets [list [[output_net $free_root] getName]]
 foreach gate $gates { lappend branch_nets [[output_net [file dirname $gate]] getName] }
-# The leaves aim at 40 ps at SS, about 30 ps at TT against the sign-off limit of 60 ps.
-set clock_slew_target 40
+# The leaves aim at the recovery setting's slew at SS, under the sign-off limit of 60 ps at TT.
+set clock_slew_target [recovery_setting clock_slew]
 set_max_transition $clock_slew_target -clock_path [all_clocks]
-clock_tree_synthesis -clk_nets [concat $branch_nets axi_clk mon_clk] -buf_list $tech_clock_buffers -max_skew 20
+set clock_buffers [recovery_setting clock_buffers]
+if {$clock_buffers eq ""} { set clock_buffers $tech_clock_buffers }
+clock_tree_synthesis -clk_nets [concat $branch_nets axi_clk mon_clk] -buf_list $clock_buffers -max_skew 20
 legalize
 
 # nets at the end of a branch, and the register clock pins on them
@@ -485,7 +488,7 @@ legalize
 
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
-repair_design
+repair_design_held
 repair_timing -setup
 if {[worst_slack -max] < 0} {
     unset_dont_use $slvt
@@ -493,12 +496,13 @@ if {[worst_slack -max] < 0} {
     repair_timing -setup -sequence vt_swap
     set_dont_use $slvt
 }
+recover_power cts
 # Hold is repaired here to the margin and with the tightened input delays of the global-route
 # stage, so that the prediction after the tree already holds the buffers. Repaired only there,
 # two buffers on the core reset path into axi_clk cost 39 ps of setup after the prediction.
 set hold_margin 10
 tighten_input_hold
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 source flow/vt_cap.tcl
 
 detailed_placement
