@@ -202,8 +202,43 @@ own-checks:
 	@$(call own_step,model_check,$(MAKE) --no-print-directory model-check)
 	@$(call own_step,model_check_selftest,$(MAKE) --no-print-directory model-check-selftest)
 	@$(call own_step,floorplan_map_lane,$(MAKE) --no-print-directory check-floorplan LEVEL=map_lane CHECK_STAGE=eco)
-	$(if $(GRADE),,@$(call own_step,mutants_standin_map_lane,$(MAKE) --no-print-directory mutants-standin))
+	@$(call own_step,mutants_standin_map_lane,$(MAKE) --no-print-directory mutants-standin)
 	$(if $(GRADE),,@$(call own_step,mutants_standin_map_lane_selftest,$(MAKE) --no-print-directory mutants-standin-selftest))
 	@$(call own_step,floorplan_map_lane_selftest,$(MAKE) --no-print-directory check-floorplan-selftest LEVEL=map_lane CHECK_STAGE=eco)
+	@$(call own_step,power_breakdown_map_lane,$(MAKE) --no-print-directory power-breakdown LEVEL=map_lane)
+	@$(call own_step,power_breakdown_gondel_map,$(MAKE) --no-print-directory power-breakdown LEVEL=gondel_map)
+	$(if $(GRADE),,@$(call own_step,power_breakdown_selftest,$(MAKE) --no-print-directory power-breakdown-selftest LEVEL=map_lane))
 	@awk '{ if ($$2 == "passed") passed++; else { failed++; names = names " " $$1 } } \
 	    END { printf "%d passed, %d failed%s\n", passed, failed, failed ? ":" names : ""; exit failed > 0 }' $(OWN_DIR)/steps.txt
+
+# power by group and by unit
+# The breakdown reads the layout, parasitics and activity of the sign-off power check's own run
+# of the level (POWER_FROM), and its groups must add up to the check's logic power within 3%.
+POWER_FROM ?= $(BUILD)/signoff/$(LEVEL)
+POWER_DIR = $(BUILD)/$(LEVEL)/power
+POWER_CLOCKS_map_lane = clk
+POWER_CLOCKS_gondel_map = clk axi_clk mon_clk
+power_session = SIGNOFF_DIR=$(POWER_FROM) CLOCK_PORTS="$(POWER_CLOCKS_$(LEVEL))" BUILD=$(BUILD) TECH_TCL=$(TECH_DIR)/tech.tcl \
+    CORNER=$(1) OUT=$(POWER_DIR)/$(1) openroad -exit -no_init -no_splash -threads 1 flow/power_breakdown.tcl > $(POWER_DIR)/$(1).log 2>&1 || \
+    { grep -E '^(ERROR|Error)' $(POWER_DIR)/$(1).log || tail -5 $(POWER_DIR)/$(1).log; exit 1; }
+power_summary = python3 flow/power_breakdown.py --tables $(POWER_DIR)/TT --ss $(POWER_DIR)/SS --report $(1) \
+    --netlist $(POWER_FROM)/layout/final.v --title "$(LEVEL)$(SDC_TAG), power by group and unit ($(POWER_FROM))"
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	@$(call power_session,TT)
+	@$(call power_session,SS)
+	@$(call power_summary,$(POWER_FROM)/report.json) | tee $(POWER_DIR)/breakdown.txt
+
+# A check's figure 10% above the groups' sum must fail.
+power-breakdown-selftest:
+	@test -f $(POWER_DIR)/TT.instances.tsv || { echo "power breakdown self-test: run make power-breakdown first"; exit 1; }
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+	    figures["power_mw"] += 0.1 * (figures["power_mw"] - figures["macro_power_mw"]); json.dump(report, open(sys.argv[2], "w"))' \
+	    $(POWER_FROM)/report.json $(POWER_DIR)/selftest_report.json
+	@if $(call power_summary,$(POWER_DIR)/selftest_report.json) > $(POWER_DIR)/selftest.txt; then \
+	    echo "power breakdown self-test: a check's figure 10% off was not caught"; exit 1; fi
+	@grep 'ERROR' $(POWER_DIR)/selftest.txt
+	@grep -q 'more than 3% from the check' $(POWER_DIR)/selftest.txt || \
+	    { echo "power breakdown self-test: the bad figure failed for another reason"; exit 1; }
+	@echo "power breakdown self-test: the bad figure fails as it must"

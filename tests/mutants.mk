@@ -6,9 +6,12 @@
 MUTANTS_DRAW ?= $(BUILD)/signoff/map_lane
 MUTANTS_DIR = $(BUILD)/checks/mutants_standin
 MUTANTS_JOBS = 4
-# the partition's extra benches are built with the mutated partition and run with the top's bench
-MUTANTS_CONFIG = signoff/map_lane.toml
-MUTANTS = python3 tests/mutants/standin.py --draw $(MUTANTS_DRAW) --jobs $(MUTANTS_JOBS) --config $(MUTANTS_CONFIG)
+# the partition's extra benches are built with the mutated partition and run with the top's bench;
+# a grade's partition (make GRADE=...) is judged with its own design description and configuration,
+# whose top bench carries revision 2's patch
+MUTANTS_CONFIG = signoff/map_lane$(SDC_TAG).toml
+MUTANTS_DESIGN = designs/map_lane$(SDC_TAG).json
+MUTANTS = python3 tests/mutants/standin.py --draw $(MUTANTS_DRAW) --jobs $(MUTANTS_JOBS) --config $(MUTANTS_CONFIG) --design $(MUTANTS_DESIGN)
 
 mutants-standin:
 	$(MUTANTS) --out $(MUTANTS_DIR)
