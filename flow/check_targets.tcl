@@ -149,7 +149,9 @@ proc register_clock_pins {clock} {
     set pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell is_macro]} continue
+        # The timer does not mark the SRAMs as macros, so the layout's block masters are read.
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {[get_property $cell is_macro] || ($inst ne "NULL" && [[$inst getMaster] isBlock])} continue
         set gate 0
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
             if {[sta::is_clock $output]} { set gate 1 }
