@@ -7,8 +7,10 @@ faults that could be shown. A second reading of the plan later added the cases
 S1 to S6. Each of these was fixed in the plan or the specification before
 the RTL was written. S7 was found after RTL freeze and changed the RTL, for
 the reason recorded in ``runs/rtl-01.rst``. The plan of speed grade 1100 was read
-the same way before its constraints were written, which gave G1 to G3. The last column names the testbench run (``+test=`` of
-the top-level testbench), assertion or flow check that covers it.
+the same way before its constraints were written, which gave G1 to G3, and
+the plan of the power recovery of release 1.4 before its first run, which gave
+P1 to P5. The last column names the testbench run (``+test=`` of the top-level
+testbench), assertion, flow check or run that covers it.
 
 ==  ==========================================  ========  ==========================================  ==========================================
 id  failing case                                severity  fix                                         covered by
@@ -88,4 +90,26 @@ G3  Goals bounding only area let a grade move   low       Width and height of bo
     the east pins and the reserved M7 bands.              at the released values; pins, M7 bands and  grade run
                                                           M8/M9 straps come from the base's
                                                           floorplan scripts.
+P1  Revision 2's change file names the top's    high      The top is not synthesized again: its       ``make rev2`` on each recovered top (44
+    synthesized cells and nets. Recovery by               netlist keeps digest ef6d9791, and it is    edits, no cell changed, frozen table,
+    synthesis or new clock gates renumbers                recovered in the tree, hold repair and      equivalence and RTL checks in revision
+    them, so the metal-only stage refuses the             design repair, which keep every name.       2's sign-off run); runs power-05 and
+    file or edits other cells.                                                                        release-1.4
+P2  Revision 2's rewired paths lose up to       high      The top recovers no cell sizes. Where a     revision 2's flat timing at SS and FF on
+    61 ps of setup when applied, so recovery              level does, the cells on paths through the  each recovered top (``make flat-timing``);
+    of the ``clk`` group to +20 ps would leave            nets that the change file edits are held    runs power-05 and release-1.4
+    revision 2 about -41 ps.                              (``revision_cells``).
+P3  The partition's ``cfg_*``/``tap_*``         high      The south and scan budgets are set from     flat timing at SS and FF on the recovered
+    budgets (600 ps) lie about 100 ps below               the delivered arrivals (700 ps in, 710 ps   base (into and out of the partitions);
+    what the top delivers, so recovering those            out, ``scan_in`` 720 ps) before the         the plan's Port budgets; run power-04
+    paths in the partition would fail flat.               recovery.
+P4  The top counts each partition at a fixed    medium    The top's logic power is its figure less    the power tables of runs power-04 and
+    ``macro_mw.map_lane``, so subtracting a               the macros' share in the same run, and      power-05, each figure from one named run
+    fixed partition total after editing it                ``macro_mw.map_lane`` is the recovered
+    would count the partition's saving four               partition's own power (18.08 mW).
+    times at the top.
+P5  Configuration registers are reset           medium    A new gate's enable is the load enable or   no gate was added in release 1.4: the one
+    synchronously, and a gate driven by their             core reset asserted, and the gate is open   tried (run power-04, x6) cost setup and
+    load enable alone gives them no clock in              in scan shift through its test enable.      hold on the inputs behind it and saved
+    a core reset.                                                                                     0.03 mW
 ==  ==========================================  ========  ==========================================  ==========================================

@@ -86,6 +86,24 @@ horizontal straps of 1.6 um at a 10 um pitch per rail beneath them, and both
 layers belong to the block's grid. Supply must enter at bumps placed on the
 M9 straps.
 
+The block's power on the workload at TT, with the SRAMs at their full
+read-rate figures (``doc/plan.rst``, Power recovery), is for the chip's
+budget:
+
+=========================  ================  ================  ====================  ======================
+figure                     release 1.3       power recovery    steady window         run
+                                             (working build)   (release 1.3)
+=========================  ================  ================  ====================  ======================
+``map_lane``, whole        18.86 mW          18.08 mW          20.27 mW              release-1.3, power-03,
+                                                                                     power-04
+``map_lane``, logic        9.22 mW           8.44 mW           10.62 mW
+``gondel_map``, own logic  8.05 mW           see the release   8.90 mW               release-1.3, power-03
+                                             record
+=========================  ================  ================  ====================  ======================
+
+Leakage of the logic at SS 100 C is 33 uW per partition and 71 uW in the
+top (release 1.3); at TT it is under 10 uW in each.
+
 The drop analysis assumes, on each rail, pads of 16 um on a 40 um square
 pitch, centred on the die. The VDD pads stand in three columns 40 um apart,
 the middle one on the vertical centre line, and in as many rows as fit whole

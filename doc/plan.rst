@@ -366,7 +366,10 @@ The partition budgets follow from the top's. Between a top pin and a
 partition pin lie one buffer in the 4 um strip and a wire of about 10 um,
 which is allowed 50 ps at SS. The configuration and tap ports are registered
 at both ends, and the wire between the south strip and the north partition is
-about 370 um on M7, so the top side is given 600 ps of the period.
+about 370 um on M7. Up to release 1.3 the top side was given 600 ps of the
+period. From release 1.4 these budgets are what the top delivers at the
+partition pins in flat timing (Power recovery), so that the partition's own
+slack on those paths is the flat slack.
 
 ===============================================  =========  ==========  ======================================
 partition ports                                  input      output      derivation
@@ -374,8 +377,10 @@ partition ports                                  input      output      derivati
 ``host_valid``, ``host_data``                    500 ps                 450 ps at the top plus 50 ps
 ``host_ready``                                              500 ps      450 ps at the top plus 50 ps
 ``dac_code``, ``dac_valid``                                 550 ps      500 ps at the top plus 50 ps
-``cfg_*``, ``tap_sel``, ``rst_n``                600 ps                 top register and 370 um of M7
-``cfg_cb_rdata``, ``cfg_cb_rvalid``, ``tap_*``              600 ps      370 um of M7 and top register
+``cfg_*``, ``tap_sel``                           700 ps                 delivered at up to 699 ps at lane 0
+``rst_n``                                        600 ps                 delivered at up to 290 ps
+``cfg_cb_rdata``, ``cfg_cb_rvalid``, ``tap_*``              710 ps      the top's paths take up to 710 ps
+``scan_in``, ``scan_out``                        720 ps     500 ps      ``scan_in`` delivered at up to 704 ps
 ===============================================  =========  ==========  ======================================
 
 Timing exceptions
@@ -711,9 +716,11 @@ Clock tree
 Both levels build their trees at SS and FF together, with the clock wire
 priced on M5, where the trunks run. The platform's clock wire estimate
 (51.4 ohm/um) is well above M5 (19.3 ohm/um). The tree cells are the LVT clock
-buffers of the set-up. Clock slew is held to 40 ps at SS, which is about 30 ps
-at TT against the sign-off limit of 60 ps. The top read 59.9 ps before this
-target was set (run signoff-01, commit 4427e6b).
+buffers of the set-up. Clock slew was held to 40 ps at SS up to release 1.3,
+which came out at about 22 ps at TT against the sign-off limit of 60 ps. The
+top read 59.9 ps before any target was set (run signoff-01, commit 4427e6b).
+From release 1.4 the base levels aim at 70 ps at SS (Power recovery), and the
+speed grade keeps 40 ps.
 
 In the partition the tree is built from the south-edge pin with ``BUFx16f`` at
 the root and a skew bound of 30 ps, which leaves 70 ps of the 100 ps skew
@@ -976,3 +983,59 @@ assignment on the long top nets, useful skew within the skew limit, and
 placement. An RTL change for the grade is made only for a path class that
 three physical attempts have not closed, as a patch applied like revision
 2's.
+
+Power recovery
+--------------
+
+Release 1.4 gives back power at 1.0 GHz in both base levels with the same
+function, limits, outlines, pins, memories and hand-off. Power is the sign-off
+power check's figure on the workload at TT, averaged over the whole run, and a
+level's logic power is that figure less its macros' share in the same run. The
+top counts each partition at ``power.macro_mw.map_lane``, which is set from the
+recovered partition's own run, so that a partition's saving is counted once.
+
+==============  ===================  ==================  ======================
+level           logic power, 1.3     target, 1.4         run
+==============  ===================  ==================  ======================
+``map_lane``    9.23 mW              at most 8.30 mW     release-1.3, power-03
+``gondel_map``  8.06 mW              at most 7.25 mW     release-1.3, power-03
+==============  ===================  ==================  ======================
+
+Each figure is also stated over the workload's steady window, from 1,628.5 ns,
+when the codebooks are loaded and all four lanes take a beat in every cycle
+(``signoff/LEVEL.steady.toml``), and the logic's leakage at TT and at SS 100 C.
+``make power-breakdown`` splits a level's power into the clock network (tree
+cells, clock wires, clock pin loads, register clock pins), registers,
+combinational cells and buffers, and leakage, and by unit (run power-03).
+
+Recovery keeps at least +20 ps of setup at SS in every path group that had
+more, and leaves groups below that alone. Paths that cross the partition
+boundary are judged in flat timing, so the partition's configuration, tap,
+reset and scan budgets were first set from what the top delivers at its pins
+(Port budgets). The measures are made in synthesis, placement repair and the
+clock tree, whose results the stage margins predict, and they are set by
+level and grade in ``flow/recovery.tcl``:
+
+=================================  ===========  ===========  ===================================================
+measure                            map_lane     gondel_map   reason
+=================================  ===========  ===========  ===================================================
+clock slew target at SS            70 ps        70 ps        the trees came out at 22 ps at TT against 60 ps;
+                                                             a register's clock-pin energy is flat up to 80 ps
+delay cells for hold (RVT HB1-4)   yes          yes          an HB4xp67 gives 34 ps at FF for a third of a
+                                                             BUFx2's energy an edge; most hold cells sit on
+                                                             ``host_data`` inputs, which switch every cycle
+DAC port nets held in repair       n/a          yes          2,048 second buffers on nets that break no limit
+slack given to smaller cells       above 90 ps  none         the top's logic is idle; recovery there cost its
+                                   (placement)               ``clk`` group 32 ps after routing
+                                   and 45 ps
+                                   (tree)
+synthesis priced for switching     yes          no           the top keeps the netlist that revision 2 names
+=================================  ===========  ===========  ===================================================
+
+Revision 2 is made on every recovered top by its unchanged change file, since
+the top is not synthesized again. The cells on paths through the nets that
+the change file edits are held during any size recovery of the top
+(``revision_cells`` in ``flow/recovery.tcl``); with recovery off at the top
+this holds trivially. The speed grade keeps the settings of release 1.3 (its
+partition meets 0.909 ns by a few ps on inputs, and the base's tree settings
+cost it 1.6 ps), except that its top's DAC port nets are held as the base's.
