@@ -7,23 +7,23 @@ check 34.8 ps at SS (``skew_clk_SS``), against the plan's 40 ps. Both were read
 from the release build of commit d2520e7, and both were recomputed in scratch
 timing sessions on copies of that build's databases.
 
-=====================  ===================================  ===================================
-                       sign-off ``clock_skew_ns``           targets check ``skew_clk_SS``
-=====================  ===================================  ===================================
-sinks                  the top's own rising-edge flip-flops the same 1,878 flip-flops and the
-                       of ``clk``, 1,878; no partition pin, two SRAM clock pins (1,880); no
-                       SRAM, clock gate or unclocked spare  partition pin or clock gate
-modes and corners      largest over functional and shift    functional mode, SS (and FF in
-                       mode at SS, TT and FF, each corner   ``skew_clk_FF``), in one session
+=====================  =====================================  =====================================
+                       sign-off ``clock_skew_ns``             targets check ``skew_clk_SS``
+=====================  =====================================  =====================================
+sinks                  the top's own rising-edge flip-flops   the same 1,878 flip-flops and the
+                       of ``clk``, 1,878; no partition pin,   two SRAM clock pins (1,880); no
+                       SRAM, clock gate or unclocked spare    partition pin or clock gate
+modes and corners      largest over functional and shift      functional mode, SS (and FF in
+                       mode at SS, TT and FF, each corner     ``skew_clk_FF``), in one session
                        in a session of its own
-parasitics             the command's own extraction of the  the flow's extraction of the same
-                       final layout                         layout at the ECO stage
-method                 largest less smallest of the mean    the same
+parasitics             the command's own extraction of the    the flow's extraction of the same
+                       final layout                           layout at the ECO stage
+method                 largest less smallest of the mean      the same
                        of the early and late arrival at
                        each pin, with the SDC's derates,
                        no pessimism removal
-figure                 39.8 ps (functional, SS)             34.8 ps (378.1 to 412.9 ps)
-=====================  ===================================  ===================================
+figure                 39.8 ps (functional, SS)               34.8 ps (378.1 to 412.9 ps)
+=====================  =====================================  =====================================
 
 The sink sets differ only by the two SRAM clock pins, which arrive at about
 392.5 ps, inside both ranges. The difference is the extraction. In one

@@ -25,19 +25,19 @@ about 4,300 cells fewer.
 Attempts
 --------
 
-=====  ================================================  ========  ==============  ================================
-run    change                                            logic     setup at SS,    verdict
+=====  ================================================  ========  ================  ================================
+run    change                                            logic     setup at SS,      verdict
                                                          power     ``clk`` group
-=====  ================================================  ========  ==============  ================================
-1.3    release 1.3 (run release-1.3)                     8.046     +36.6 (flow)    baseline
+=====  ================================================  ========  ================  ================================
+1.3    release 1.3 (run release-1.3)                     8.046     +36.6 (flow),     baseline
                                                                    +46.1 (sign-off)
-t1     DAC port nets held, clock slew target 70 ps,      6.724     +4.9 (flow)     not kept: size recovery took
-       size recovery above 45 ps                                                   the worst path of the strobe
-                                                                                   reload logic from the tree's
-                                                                                   +19.1 to +4.9 after routing
-p3     DAC port nets held, clock slew 70 ps, HB delay    6.700     +39.6 (flow)    kept, with no size recovery
+t1     DAC port nets held, clock slew target 70 ps,      6.724     +4.9 (flow)       not kept: size recovery took
+       size recovery above 45 ps                                                     the worst path of the strobe
+                                                                                     reload logic from the tree's
+                                                                                     +19.1 to +4.9 after routing
+p3     DAC port nets held, clock slew 70 ps, HB delay    6.700     +39.6 (flow)      kept, with no size recovery
        cells for hold, no size recovery
-=====  ================================================  ========  ==============  ================================
+=====  ================================================  ========  ================  ================================
 
 Groups of runs 1.3 and p3, in mW:
 
