@@ -97,8 +97,9 @@ figure                     release 1.3       power recovery    steady window    
 ``map_lane``, whole        18.86 mW          18.08 mW          20.27 mW              release-1.3, power-03,
                                                                                      power-04
 ``map_lane``, logic        9.22 mW           8.44 mW           10.62 mW
-``gondel_map``, own logic  8.05 mW           see the release   8.90 mW               release-1.3, power-03
-                                             record
+``gondel_map``, own logic  8.05 mW           6.89 mW           8.90 mW               release-1.3, power-03,
+                                                                                     power-05
+``gondel_map``, whole      87.66 mW          83.22 mW          88.52 mW
 =========================  ================  ================  ====================  ======================
 
 Leakage of the logic at SS 100 C is 33 uW per partition and 71 uW in the

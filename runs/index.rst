@@ -62,4 +62,8 @@ release-1.3            map_lane         sign-off    +141   0      +8     0      
 release-1.3            gondel_map       sign-off    +46    0      +11    0         0      2,586   :doc:`release-1.3`
 release-1.3            map_lane_1100    sign-off    +2     0      +13    0         0      2,115   :doc:`release-1.3`
 release-1.3            gondel_map_1100  sign-off    +34    0      +12    0         0      2,554   :doc:`release-1.3`
+power-03               both             sign-off    n/a    n/a    n/a    n/a       n/a    n/a     :doc:`power-03`
+clocks-01              gondel_map_1100  sign-off    n/a    n/a    n/a    n/a       n/a    n/a     :doc:`clocks-01`
+power-04               map_lane         sign-off    +35    0      +9     0         0      1,996   :doc:`power-04`
+power-05               gondel_map       sign-off    +56    0      +8     0         0      2,415   :doc:`power-05`
 =====================  ===============  ==========  =====  =====  =====  ========  =====  ======  ==============================

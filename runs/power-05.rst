@@ -60,9 +60,43 @@ and input pins, and hold cells and input buffers on ``host_data``. The port
 loads of the 2,048 DAC bits stay (about 2 mW). Run p3 meets the target of
 7.25 mW in its first attempt.
 
-The final scripts (those of commit a900241) give the top on the final
-partition in the working build; its figures are in the release record of
-the run that judges it.
+Final layout
+------------
+
+The final scripts (commit a900241) were run by ``make signoff`` in the working
+build, on the final partition of run power-04 and with each partition counted
+at its own 18.08 mW. The top's sign-off run gave:
+
+==========================  ================  ================
+figure                      release 1.3       release 1.4 scripts
+==========================  ================  ================
+setup at SS                 +46.1 ps          +55.6 ps
+hold at SS, FF              +32.0, +11.4 ps   +30.2, +8.0 ps
+clock slew at TT            21.9 ps           40.5 ps
+clock skew, port skew       25.0, 19.5 ps     26.1, 15.7 ps
+cell area                   2,585.7 um2       2,414.5 um2
+static drop                 1.19%             1.14%
+power                       87.659 mW         83.221 mW
+macros' share               79.613 mW         76.333 mW
+logic power                 8.046 mW          6.888 mW (-14.4%)
+==========================  ================  ================
+
+By group the final top has 0.476 mW in tree cells, 0.384 in clock wires,
+0.486 in clock pin loads, 1.930 in register clock pins, 0.207 in register
+data, 0.049 in logic, 3.349 in buffers and 0.005 mW of leakage. Its path
+groups in the flow's routed timing at SS keep +46.0 ps (``clk``), +286.1 ps
+(``axi_clk``), +546.6 ps (``mon_clk``) and +627.6 ps (the crossings' bounds);
+the stage margins are within 7.1 ps. Flat timing of the base met every check:
+setup +52.3 ps and hold +30.7 ps at SS, hold +8.8 ps at FF, the handover
++114.5 ps (``axi_clk`` to ``clk``) and +286.8 ps setup at SS, +26.7 and
++32.7 ps hold at FF (against +79.7, +272.9, +36.9 and +28.4 ps in release
+1.3). The top's FF hold fell from +11.4 to +8.0 ps and stays met.
+
+The speed grade's top, laid out by the same scripts with release 1.3's
+settings and its DAC port nets held, came to 95.363 mW (96.176 mW in release
+1.3, 7.75 mW of logic against 8.56 mW), setup +42.6 ps, hold +33.7 ps at SS
+and +11.9 ps at FF, and a ``clk`` skew of 39.6 ps from the sign-off command
+(39.8 ps in release 1.3, limit 40 ps).
 
 Revision 2 was made on the tops of runs p3 and of the final scripts by the
 unchanged change file (44 edits, no cell changed; 19 nets rerouted on the
