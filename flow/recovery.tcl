@@ -7,16 +7,18 @@
 # routing (run power-05). The clock slew target is at SS, where the sign-off limit of 60 ps
 # is at TT. A level that names no clock buffers takes the technology's list.
 set recovery_settings {
-    map_lane      {repair 90 cts 45 clock_slew 70 clock_buffers {} delay_cells 1}
-    gondel_map    {repair {} cts {} clock_slew 70 clock_buffers {} delay_cells 1}
+    map_lane      {repair 90 cts 45 clock_slew 70 clock_buffers {} delay_cells 1 dac_nets_held 0}
+    gondel_map    {repair {} cts {} clock_slew 70 clock_buffers {} delay_cells 1 dac_nets_held 1}
 }
 # The grade's partition meets 0.909 ns by a few ps on inputs whose registers the tree clocks
 # ahead of the reference. With the base's settings its tree clocked them 38 ps ahead and it
-# missed by 0.1 ps in the flow, so the grade keeps the settings of release 1.3.
+# missed by 0.1 ps in the flow, so the grade keeps the settings of release 1.3. With its DAC
+# port nets held its top lost 2,000 cells, and the 460 spares came to 2.5% of its logic cells,
+# above the band of about 2%.
 set recovery_grade_settings {
     _1100 {
-        map_lane      {repair {} cts {} clock_slew 40 clock_buffers {} delay_cells 0}
-        gondel_map    {repair {} cts {} clock_slew 40 clock_buffers {} delay_cells 0}
+        map_lane      {repair {} cts {} clock_slew 40 clock_buffers {} delay_cells 0 dac_nets_held 0}
+        gondel_map    {repair {} cts {} clock_slew 40 clock_buffers {} delay_cells 0 dac_nets_held 0}
     }
 }
 
@@ -135,7 +137,7 @@ proc repair_hold {margin} {
 proc repair_design_held {} {
     global level
     set held {}
-    if {$level eq "gondel_map"} { set held [get_nets -of_objects [get_ports {dac_code[*] dac_valid[*]}]] }
+    if {[recovery_setting dac_nets_held]} { set held [get_nets -of_objects [get_ports {dac_code[*] dac_valid[*]}]] }
     if {[llength $held]} { set_dont_touch $held }
     repair_design
     if {[llength $held]} { unset_dont_touch $held }
