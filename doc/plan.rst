@@ -1036,6 +1036,8 @@ Revision 2 is made on every recovered top by its unchanged change file, since
 the top is not synthesized again. The cells on paths through the nets that
 the change file edits are held during any size recovery of the top
 (``revision_cells`` in ``flow/recovery.tcl``); with recovery off at the top
-this holds trivially. The speed grade keeps the settings of release 1.3 (its
+this holds trivially. The speed grade keeps the settings of release 1.3: its
 partition meets 0.909 ns by a few ps on inputs, and the base's tree settings
-cost it 1.6 ps), except that its top's DAC port nets are held as the base's.
+cost it 1.6 ps, and with its DAC port nets held its top's 460 spares came to
+2.5% of its logic cells, above the band of about 2%. Both grade levels
+therefore lay out as in release 1.3.

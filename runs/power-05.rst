@@ -92,11 +92,20 @@ setup +52.3 ps and hold +30.7 ps at SS, hold +8.8 ps at FF, the handover
 +32.7 ps hold at FF (against +79.7, +272.9, +36.9 and +28.4 ps in release
 1.3). The top's FF hold fell from +11.4 to +8.0 ps and stays met.
 
-The speed grade's top, laid out by the same scripts with release 1.3's
-settings and its DAC port nets held, came to 95.363 mW (96.176 mW in release
-1.3, 7.75 mW of logic against 8.56 mW), setup +42.6 ps, hold +33.7 ps at SS
-and +11.9 ps at FF, and a ``clk`` skew of 39.6 ps from the sign-off command
-(39.8 ps in release 1.3, limit 40 ps).
+The speed grade's top was first laid out by the same scripts with release
+1.3's settings and its DAC port nets held. It came to 95.363 mW (96.176 mW in
+release 1.3), setup +42.6 ps and a ``clk`` skew of 39.6 ps from the sign-off
+command, but with about 2,000 cells fewer its 460 spares were 2.5% of its
+logic cells, above the band of about 2%, and the grade's targets check failed
+in that run. The grade's top therefore keeps its DAC buffers
+(``dac_nets_held`` 0 in ``flow/recovery.tcl``, commit after 4fbbb17); laid out
+again, its final DEF equals release 1.3's (digest c1a3f15a) and the targets
+check passes with 2.3%, so its release 1.3 figures stand (96.18 mW).
+
+The leakage of the logic fell from 2.64 to 2.07 uW at TT and from 32.7 to
+26.2 uW at SS 100 C in the partition, and from 6.20 to 5.45 uW and 71.5 to
+62.3 uW in the top (``make power-breakdown`` on the working build's sign-off
+runs).
 
 Revision 2 was made on the tops of runs p3 and of the final scripts by the
 unchanged change file (44 edits, no cell changed; 19 nets rerouted on the
