@@ -76,8 +76,9 @@ Causes
   came out at 22.6 ps (partition) and 21.9 ps (top) at TT against the limit
   of 60 ps. The partition's 2,786 sinks hang on 161 leaf buffers, most of them
   BUFx6f to BUFx16f in LVT, 0.84 mW of internal power. A register's clock-pin
-  energy hardly changes with slew up to 80 ps (SDFHx1, 0.50 to 0.50 fJ at 5 to
-  80 ps in the Liberty tables), so a slower edge costs the registers nothing.
+  energy hardly changes with slew up to 80 ps (SDFHx1's Liberty tables stay
+  within 3% from 5 to 80 ps), so a slower edge costs the registers almost
+  nothing.
 - The top's registers hold their values. Their clocks take 1.94 mW and their
   data 0.21 mW. Gating them by their load enables would need the top to be
   synthesized again, which renumbers the cells that revision 2's change file
