@@ -202,7 +202,9 @@ module adapt_ctrl
   );
 
   // samples: one accepted every fourth cycle, stale ones dropped at once
-  assign hold = clear_request || clear_active || phase == START || phase == SCAN;
+  // A clear pass requested during an update starts only when the update ends, and the update
+  // waits in WAIT for its tags, so a requested clear pass holds samples off only in NORMAL.
+  assign hold = (clear_request && phase == NORMAL) || clear_active || phase == START || phase == SCAN;
   assign sample_pop = sample_valid && !hold && pop_gap == 2'd0;
   assign accept = sample_pop && check_hit;
 
