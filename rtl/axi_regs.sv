@@ -62,11 +62,12 @@ module axi_regs (
     end else begin
       case (state)
         IDLE: begin
-          if (bridge_idle && s_axi_awvalid && s_axi_wvalid) begin
+          // nothing is accepted while the core domain is in reset
+          if (core_rst_n && bridge_idle && s_axi_awvalid && s_axi_wvalid) begin
             s_axi_awready <= 1'b1;
             s_axi_wready <= 1'b1;
             state <= TAKE_WRITE;
-          end else if (bridge_idle && s_axi_arvalid) begin
+          end else if (core_rst_n && bridge_idle && s_axi_arvalid) begin
             s_axi_arready <= 1'b1;
             state <= TAKE_READ;
           end
