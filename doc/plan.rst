@@ -608,11 +608,14 @@ signal    32.3            0.173
 clock     51.4            0.145
 ========  ==============  ==============
 
-The kit's ``setRC.tcl`` gives M8 and M9 no resistance, which the drop
+The set-up passes these values on as the kit gives them. The kit's
+``setRC.tcl`` gives M8 and M9 no resistance, which the drop
 analysis of the top's straps needs. Their values are the minimum-width
 resistances of the platform's extraction rules (``rcx_patterns.rules``). The
 kit's M1 capacitance is a placeholder of 1e-10 fF/um. The clock trees are
-priced on M5 (see `Clock tree`_).
+priced on M5 (see `Clock tree`_). Estimates from global routes, and the
+partition's placement estimates, read the extraction rules instead, with
+which the routed layout is extracted.
 
 Flow
 ----

@@ -164,16 +164,6 @@ close $channel
 dict set layer_rc M8 resistance 8.4e-3
 dict set layer_rc M9 resistance 8.9e-3
 
-# Against the sign-off extraction of the routed partition the platform's layer capacitance
-# read 5% high on signal wires and 22% high on clock wires (runs/rc-01.rst), so it is scaled
-# by 0.9. The placement estimate still reads clock wires 12% high, because it prices them at
-# the signal wire value (runs/rc-02.rst).
-set layer_cap_scale 0.9
-dict for {layer values} $layer_rc {
-    if {[dict exists $values capacitance]} {
-        dict set layer_rc $layer capacitance [format %.5e [expr {$layer_cap_scale * [dict get $values capacitance]}]]
-    }
-}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V4 V8} {
     if {![dict exists $layer_rc $layer resistance]} { error "no resistance for $layer in the kit" }
 }
