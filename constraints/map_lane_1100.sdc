@@ -11,8 +11,8 @@ set budget(dac) 505
 # the grade's top takes back by repeaters and layer assignment on its long runs
 set budget(south_in) 680
 # configuration and tap outputs: what the top's paths from the partition pins to its
-# registers take, measured in the base's flat timing (up to 710 ps), less the same 60 ps
-set budget(south_out) 650
+# registers take, measured in the base's flat timing (up to 710 ps)
+set budget(south_out) 710
 # reset: delivered at 290 ps after the mean clock arrival at the latest; the base's budget
 set budget(reset) 600
 # scan: delivered at up to 704 ps; shift mode runs at 10 ns, and in functional mode the setup

@@ -934,7 +934,7 @@ partition pins              base, lanes 0-3 (ps)   grade, lanes 0-3 (ps)  budget
 ``cfg_*``, ``tap_*`` in     699, 600, 520, 264     650, 546, 415, 269     680 ps   the base's 699 ps at lane 0, less 20 ps that
                                                                                    repeaters and layer assignment on the long
                                                                                    top runs take back
-``cfg_*``, ``tap_*`` out                                                  650 ps   the top's paths from the pins to its
+``cfg_*``, ``tap_*`` out                                                  710 ps   the top's paths from the pins to its
                                                                                    registers took up to 710 ps in the base
 ``rst_n``                   290, 158, 171, 160     392, 160, 170, 160     600 ps   the base's; delivered well inside it
 ``scan_in``                 686, 704, 629, 326     setup check false      720 ps   the latest arrival; in functional mode the
@@ -945,7 +945,8 @@ partition pins              base, lanes 0-3 (ps)   grade, lanes 0-3 (ps)  budget
 The host arrivals include the partition's own input buffer. At lane 0 the
 configuration ports then leave the partition 909 - 680 - 30 = 199 ps for its
 input buffer, wire and register setup, against about 200 ps that the base's
-partition used behind the same pins. Whether a partition that passes its own
+partition used behind the same pins. Its configuration and tap outputs keep
+909 - 710 - 30 = 169 ps from the clock to the pin. Whether a partition that passes its own
 run also passes across the boundary is judged by flat timing at SS and FF on
 the grade (``make GRADE=1100 flat-timing``), never by the partition's run
 alone.

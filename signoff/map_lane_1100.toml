@@ -47,12 +47,12 @@ output_ns = [0.0, 0.505]
 [[timing.port]]
 name = "cfg_*"
 input_ns = [0.0, 0.68]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name = "tap_*"
 input_ns = [0.0, 0.68]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.71]
 
 [[timing.port]]
 name = "rst_n"
