@@ -259,15 +259,17 @@ Lanes
 ~~~~~
 
 Writing bit *l* of ``LANE_ENABLE`` to 1 enables lane *l*. ``host_ready[l]``
-rises no later than 16 cycles after the write's response leaves the port,
-and never before the tables have been pushed after a core reset (see
-`Resets`_). Writing the bit to 0 disables the lane. ``host_ready[l]`` falls
-no later than 16 cycles after the response, the accepted beats leave with the
-fixed latency, and ``dac_code`` and ``dac_valid`` of that lane are then 0
-until the lane is enabled again. The lane is drained, shown in
-``LANE_STATUS[4+l]``, no later than 40 cycles after the response, and never
-while a beat it accepted is still in the partition. A codebook access to lane *l* is performed only while the
-lane is disabled and drained.
+rises no later than 16 cycles after ``s_axi_bvalid`` of the write rises, and
+never before the tables have been pushed after a core reset (see `Resets`_).
+A write before that push has ended raises ``host_ready[l]`` no later than
+16 cycles after ``LANE_STATUS[8]`` falls. Writing the bit to 0 disables the
+lane. ``host_ready[l]`` falls no later than 16 cycles after ``s_axi_bvalid``
+of the write rises, the accepted beats leave with the fixed latency, and
+``dac_code`` and ``dac_valid`` of that lane are then 0 until the lane is
+enabled again. The lane is drained, shown in ``LANE_STATUS[4+l]``, no later
+than 40 cycles after ``s_axi_bvalid`` of the write rises, and never while a
+beat it accepted is still in the partition. A codebook access to lane *l* is
+performed only while the lane is disabled and drained.
 
 Register map
 ~~~~~~~~~~~~
@@ -276,36 +278,39 @@ All registers are 32 bits wide and sit in the core domain. Bits not listed
 read as 0, and writes to them are ignored. Counters saturate at 0xFFFF and are
 cleared only by a core reset.
 
-=============================  ======  ==================================================  =============
-address                        access  content                                             reset
-=============================  ======  ==================================================  =============
-0x0000 ``ID``                  RO      0x474D in [31:16], revision in [15:8],              0x474D0240
-                                       ``LANES`` in [7:0]
-0x0004 ``LANE_ENABLE``         RW      [3:0] lane enables                                  0
-0x0008 ``LANE_STATUS``         RO      [3:0] ``host_ready``, [7:4] drained,                0x000000F0
-                                       [8] table push pending or running
-0x0010 ``ADAPT_CTRL``          RW      [0] adaptation enable                               0
-0x0014 ``ADAPT_INTERVAL``      RW      [15:0] strobe interval, values below 8 act as 8     64
-0x0018 ``ADAPT_TIMEOUT``       RW      [15:0] tag time-out, values below 16 act as 16      1024
-0x001C ``ADAPT_STEP``          RW      [3:0] offset step, 0 acts as 1, values above 8      1
-                                       act as 8
-0x0020 ``ADAPT_SAMPLES``       RW      [15:0] samples per update, 0 acts as 1              256
-0x0024 ``ADAPT_STATUS``        RO      [3:0] outstanding tags, [4] clear pass running,     0
-                                       [5] update running, [15:8] next tag
-0x0028 ``SAMPLE_COUNT``        RO      [15:0] samples accumulated                          0
-0x002C ``STALE_COUNT``         RO      [15:0] samples dropped, tag not outstanding         0
-0x0030 ``FULL_COUNT``          RO      [15:0] samples dropped, FIFO full                   0
-0x0034 ``TIMEOUT_COUNT``       RO      [15:0] tags retired by time-out                     0
-0x0038 ``UPDATE_COUNT``        RO      [15:0] updates completed                            0
-0x0100 + 8l ``BASE_LO(l)``     RW      byte *v*: base code of level *v* (0 to 3), lane l   see below
-0x0104 + 8l ``BASE_HI(l)``     RW      byte *v*: base code of level *v+4*, lane l          see below
-0x0200 + 8l ``OFFSET_LO(l)``   RO      byte *v*: signed offset of level *v*, lane l        0
-0x0204 + 8l ``OFFSET_HI(l)``   RO      byte *v*: signed offset of level *v+4*, lane l      0
-0x0300 + 4v ``REF(v)``         RO/RW   [9:0] reference sample of level *v*                 64 + 128v
-0x4000 + 8e ``ERR_SUM(e)``     RO      error SRAM entry *e*, bits 31 to 0                  cleared
-0x4004 + 8e ``ERR_COUNT(e)``   RO      error SRAM entry *e*, bits 63 to 32                 cleared
-0x8000 + 0x2000l + 0x400s + 4a RW      codebook word *a* of SRAM *s* in lane *l*           undefined
-=============================  ======  ==================================================  =============
+==============================  ======  ==================================================  =============
+address                         access  content                                             reset
+==============================  ======  ==================================================  =============
+0x0000 ``ID``                   RO      0x474D in [31:16], revision in [15:8],              0x474D0240
+                                        ``LANES`` in [7:0]
+0x0004 ``LANE_ENABLE``          RW      [3:0] lane enables                                  0
+0x0008 ``LANE_STATUS``          RO      [3:0] ``host_ready``, [7:4] drained, 0 while the    0x000000F0
+                                        lane is enabled, [8] table push pending or
+                                        running
+0x0010 ``ADAPT_CTRL``           RW      [0] adaptation enable                               0
+0x0014 ``ADAPT_INTERVAL``       RW      [15:0] strobe interval, values below 8 act as 8     64
+0x0018 ``ADAPT_TIMEOUT``        RW      [15:0] tag time-out, values below 16 act as 16      1024
+0x001C ``ADAPT_STEP``           RW      [3:0] offset step, 0 acts as 1, values above 8      1
+                                        act as 8
+0x0020 ``ADAPT_SAMPLES``        RW      [15:0] samples per update, 0 acts as 1              256
+0x0024 ``ADAPT_STATUS``         RO      [3:0] outstanding tags, [4] clear pass running,     0
+                                        [5] update running, [15:8] next tag
+0x0028 ``SAMPLE_COUNT``         RO      [15:0] samples accumulated                          0
+0x002C ``STALE_COUNT``          RO      [15:0] samples dropped, tag not outstanding         0
+0x0030 ``FULL_COUNT``           RO      [15:0] samples dropped, FIFO full                   0
+0x0034 ``TIMEOUT_COUNT``        RO      [15:0] tags retired by time-out                     0
+0x0038 ``UPDATE_COUNT``         RO      [15:0] updates completed                            0
+0x0100 + 8l ``BASE_LO(l)``      RW      byte *v*: base code of level *v* (0 to 3), lane l   see below
+0x0104 + 8l ``BASE_HI(l)``      RW      byte *v*: base code of level *v+4*, lane l          see below
+0x0200 + 8l ``OFFSET_LO(l)``    RO      byte *v*: signed offset of level *v*, lane l        0
+0x0204 + 8l ``OFFSET_HI(l)``    RO      byte *v*: signed offset of level *v+4*, lane l      0
+0x0300 + 4v ``REF(v)``          RO/RW   [9:0] reference sample of level *v*                 64 + 128v
+0x4000 + 8e ``ERR_SUM(e)``      RO      sum of the errors of entry *e*, 32-bit two's        cleared
+                                        complement (error SRAM bits 31 to 0)
+0x4004 + 8e ``ERR_COUNT(e)``    RO      number of samples of entry *e* (error SRAM bits     cleared
+                                        63 to 32)
+0x8000 + 0x2000l + 0x400s + 4a  RW      codebook word *a* of SRAM *s* in lane *l*           undefined
+==============================  ======  ==================================================  =============
 
 The map above is that of revision 2, whose ``ID[15:8]`` reads 0x02. Revision 1
 differs in two fields. Its ``ID`` reads 0x474D0140, and its ``ADAPT_STEP``
@@ -324,9 +329,12 @@ The slave serves one transaction at a time. It accepts a write when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are 1, raising ``s_axi_awready`` and
 ``s_axi_wready`` together for one cycle. A read is accepted with
 ``s_axi_arready``. A write is waiting only while both its valid signals are
-1. When a write and a read are both waiting, the write is served first. The response is held until ``s_axi_bready`` or ``s_axi_rready``
-takes it. The response takes a bounded time, up to 600 cycles when an update
-scan holds it off.
+1. When a write and a read are both waiting, the write is served first. The
+slave chooses at the edge at which it raises its ready outputs, from the valid
+signals that it samples there, so a write whose valid signals rise after that
+edge waits for the read. The response is held until ``s_axi_bready`` or
+``s_axi_rready`` takes it. The response takes a bounded time, up to 600 cycles
+when an update scan holds it off.
 
 A transaction ends with SLVERR, with no effect and read data 0, in these
 cases:
@@ -362,8 +370,12 @@ never during one, and waits while an update scan changes the offsets. Each
 push reads base and offset values at its start.
 Every committed table therefore equals ``clamp(base + offset)`` for one set of
 values. A write's new table is in use on ``dac_code`` no later than 64 cycles
-after its OKAY response is taken at the port. ``LANE_STATUS[8]`` is 1 while any
-push is pending or running, which includes the push after a core reset.
+after its OKAY response is taken at the port. The tables pushed after an
+update, a disable and a core reset are in use no later than 64 cycles after
+``ADAPT_STATUS[5]`` falls, after the later of the disabling write's response
+and the end of a running update, and after ``rst_n`` is released.
+``LANE_STATUS[8]`` is 1 while any push is pending or running, which includes
+the push after a core reset.
 
 Adaptation
 ~~~~~~~~~~
@@ -375,12 +387,13 @@ runs.
 
 **Strobes.** While adaptation is enabled, no clear pass or update is running,
 fewer than 8 tags are outstanding, the tag that the strobe would take is not
-outstanding and at least one lane is live, a strobe is
-issued once ``ADAPT_INTERVAL`` cycles have passed since the previous strobe
-(or since strobing became possible). The optical lane is chosen round-robin
-among live lanes, starting after the lane of the previous strobe (lane 0
-first after reset). The symbol lane is ``r[5:0]`` of a 16-bit LFSR ``r``,
-reduced by ``LANES`` if it is ``LANES`` or more. The LFSR is seeded with
+outstanding and at least one lane is live, a strobe is issued once
+``ADAPT_INTERVAL`` cycles have passed since the previous strobe and since
+strobing last became possible. The two strobes that follow a write of
+``ADAPT_INTERVAL`` may be spaced by the old or the new value. The optical
+lane is chosen round-robin among live lanes, starting after the lane of the
+previous strobe (lane 0 first after reset). The symbol lane is ``r[5:0]`` of
+a 16-bit LFSR ``r``, reduced by ``LANES`` if it is ``LANES`` or more. The LFSR is seeded with
 0xACE1 by a core reset and advances once per strobe, before its value is
 used, as ``r = {r[14:0], r[15] ^ r[13] ^ r[12] ^ r[10]}``. The tag is an
 8-bit counter, 0 after a core reset, incremented after each strobe. A lane is
@@ -407,7 +420,7 @@ is added to the sum, and 1 to the count, of error entry ``{lane, level,
 preceding level}``. ``SAMPLE_COUNT`` counts these samples. A tag still
 outstanding ``ADAPT_TIMEOUT`` cycles after its strobe is retired and counted
 in ``TIMEOUT_COUNT``. The time-out in force at the strobe applies. When a
-sample and the time-out of one tag fall in the same cycle, the sample is
+sample reaches the tag check in the cycle of its tag's time-out, the sample is
 taken.
 
 **Tag reuse.** The tag counter wraps after 256 strobes. With a long time-out
@@ -417,15 +430,17 @@ retired by its sample or its time-out, so no two outstanding strobes ever
 share a tag and a sample always names one context. A sample that returns after
 its tag has timed out is stale and is dropped, unless the tag has been issued
 again in the meantime. That takes at least 256 strobes, which is at least
-256 × 8 = 2,048 cycles at the shortest interval. The monitor's latency must
-therefore stay below ``ADAPT_TIMEOUT`` cycles and below 256 times the
-interval in force.
+256 × 8 = 2,048 cycles at the shortest interval. A sample reaches the tag
+check up to 7 cycles after the ``mon_clk`` edge that transfers it, and later
+while a clear pass holds samples off, during which time-outs run on. The
+monitor's latency, from the strobe to that edge, must therefore stay below
+``ADAPT_TIMEOUT`` - 7 cycles and below 256 times the interval in force.
 
-**Update.** After ``ADAPT_SAMPLES`` accumulated samples, counted from the last
-clear pass or update scan, strobing stops and the unit waits until no tag is
-outstanding. ``ADAPT_STATUS[5]`` is 1 from
-then until the scan ends. It then reads and clears the 256
-error entries in ascending order. For each lane and level, *S* is the sum of
+**Update.** An update starts only while adaptation is enabled. After
+``ADAPT_SAMPLES`` accumulated samples, counted from the last clear pass or
+update scan, strobing stops and the unit waits until no tag is outstanding.
+``ADAPT_STATUS[5]`` is 1 from then until the scan ends. It then reads and
+clears the 256 error entries in ascending order. For each lane and level, *S* is the sum of
 the eight entries of that level. The offset moves by the step in force (``ADAPT_STEP``) down when
 *S* > 0 and up when *S* < 0, and saturates at -128 and 127. It stays when
 *S* = 0. All four lanes are then pushed, ``UPDATE_COUNT`` increments and
@@ -443,7 +458,8 @@ update scan also holds off base writes, because it changes the offsets one
 level at a time.
 Two read-modify-writes of one entry never overlap, so no sample is lost. An
 AXI read of an entry returns its value either before or after a sample in
-flight to that entry: that order is free.
+flight to that entry, and a sample in flight when ``REF(v)`` is written uses
+the old or the new value. Both orders are free.
 
 Codebook access
 ~~~~~~~~~~~~~~~
@@ -504,7 +520,9 @@ discards the response of one already performed. A write that was performed
 before the reset keeps its effect. The ready outputs stay 0 until the bridge
 reports idle, so the first transaction after the reset gets its own response.
 
-A monitor reset empties the FIFO on both sides. Samples that arrive while
+A monitor reset empties the FIFO on both sides. Samples at the first three
+``mon_clk`` edges after the release of ``rst_n`` or ``mon_rst_n`` are ignored,
+and those from the fifth edge on are taken. Samples that arrive while
 either side is in reset are ignored and not counted, because the counting
 logic is either in reset or cannot see them.
 
