@@ -332,9 +332,11 @@ The slave serves one transaction at a time. It accepts a write when both
 1. When a write and a read are both waiting, the write is served first. The
 slave chooses at the edge at which it raises its ready outputs, from the valid
 signals that it samples there, so a write whose valid signals rise after that
-edge waits for the read. The response is held until ``s_axi_bready`` or
-``s_axi_rready`` takes it. The response takes a bounded time, up to 600 cycles
-when an update scan holds it off.
+edge waits for the read. The slave accepts no transaction while the core
+domain is in reset and takes a waiting one once the reset has ended. The
+response is held until ``s_axi_bready`` or ``s_axi_rready`` takes it. The
+response takes a bounded time, up to 600 cycles when an update scan holds it
+off.
 
 A transaction ends with SLVERR, with no effect and read data 0, in these
 cases:
@@ -344,7 +346,7 @@ cases:
 * a write with ``s_axi_wstrb`` other than 0xF, except to ``BASE_LO`` and
   ``BASE_HI``, where each strobe bit writes one level;
 * a codebook access to a lane that is enabled or not yet drained;
-* any access while the core domain is in reset.
+* an access that a core reset meets after it was accepted.
 
 Everything else ends with OKAY.
 
@@ -381,9 +383,10 @@ Adaptation
 ~~~~~~~~~~
 
 Changing ``ADAPT_CTRL[0]`` from 0 to 1 starts a clear pass, which writes zero
-to all 256 entries of the error SRAM, and strobing starts after it. A clear
-pass also runs after every core reset, and ``ADAPT_STATUS[4]`` is 1 while it
-runs.
+to all 256 entries of the error SRAM, and strobing starts after it. Turning
+adaptation on while an update is running starts the clear pass when that
+update ends. Until then samples are taken as usual. A clear pass also runs
+after every core reset, and ``ADAPT_STATUS[4]`` is 1 while it runs.
 
 **Strobes.** While adaptation is enabled, no clear pass or update is running,
 fewer than 8 tags are outstanding, the tag that the strobe would take is not
@@ -488,8 +491,9 @@ reset          what it resets                                what the ports do
 ``rst_n``      partitions, register file, adaptation unit,   ``host_ready`` = 0, ``dac_valid`` = 0
                push sequencer, read side of the sample       and ``dac_code`` = 0 from at most 6
                FIFO, and through a synchronizer the write    cycles after the fall until after
-               side of the sample FIFO                       the reset push; AXI accesses end with
-                                                             SLVERR; samples are ignored
+               side of the sample FIFO                       the reset push; the AXI port accepts
+                                                             no transaction until the reset has
+                                                             ended; samples are ignored
 ``axi_rst_n``  AXI protocol logic, and through the bridge    ready outputs 0, ``bvalid`` and
                the cancellation of any request waiting in    ``rvalid`` 0, until the bridge is
                the core domain                               idle; traffic and registers go on
@@ -562,11 +566,13 @@ requirement                    run                   what the run checks
 ``rst_n`` alone                ``reset_core``        A core reset with a write open and accesses during
                                                      it. ``host_ready``, ``dac_code``, ``dac_valid`` and
                                                      ``mon_strobe`` are 0 from 6 cycles after the fall,
-                                                     accesses end with SLVERR, and the registers,
-                                                     counters and all 256 error entries read their reset
-                                                     values after the reset push. Further resets while an
-                                                     update scan holds samples in the FIFO (none is
-                                                     counted afterwards) and with every lane disabled.
+                                                     the open write ends with SLVERR, the accesses wait
+                                                     and end with OKAY after the reset, and the
+                                                     registers, counters and all 256 error entries read
+                                                     their reset values after the reset push. Further
+                                                     resets while an update scan holds samples in the
+                                                     FIFO (none is counted afterwards) and with every
+                                                     lane disabled.
 ``axi_rst_n`` alone            ``reset_axi``         AXI resets with a read open, with a read held off by
                                                      an update scan, after a write response was on the
                                                      port (the write keeps its effect), before a write
@@ -584,10 +590,10 @@ each reset in traffic          ``reset_core``,       Host beats on every lane (6
                                ``reset_mon``         Every live beat on ``dac_code`` is compared before,
                                                      during and after the reset.
 first cycle after ``rst_n``    ``reset_core``        A read is presented in the first ``axi_clk`` cycle
-                                                     after the release (OKAY with the ``ID`` value, or
-                                                     SLVERR), host beats are offered from the first cycle
-                                                     and ``host_ready`` stays 0 until the reset push, and
-                                                     a sample at the first ``mon_clk`` edge is ignored.
+                                                     after the release (OKAY with the ``ID`` value), host
+                                                     beats are offered from the first cycle and
+                                                     ``host_ready`` stays 0 until the reset push, and a
+                                                     sample at the first ``mon_clk`` edge is ignored.
 first cycle after              ``reset_axi``         The first read and the first write are presented in
 ``axi_rst_n``                                        the first ``axi_clk`` cycle after the release and
                                                      get their own OKAY response and data.
