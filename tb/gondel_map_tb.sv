@@ -570,6 +570,8 @@ module gondel_map_tb;
 
   bit adapt_on;
   bit adapt_stopping;
+  bit clear_after_update;
+  bit offset_clear_after_update;
   longint adapt_on_cycle;
   longint adapt_off_response;
   longint config_change;
@@ -643,6 +645,8 @@ module gondel_map_tb;
     held_valid = 0;
     adapt_on = 0;
     adapt_stopping = 0;
+    clear_after_update = 0;
+    offset_clear_after_update = 0;
     adapt_on_cycle = -NEVER;
     adapt_off_response = -NEVER;
     config_change = cyc;
@@ -713,6 +717,22 @@ module gondel_map_tb;
     closure_cycle = cyc;
     closures++;
     if (verbose) $display("update cycle %0d offsets %h %h %h %h", cyc, offsets[0], offsets[1], offsets[2], offsets[3]);
+
+    // a disable or an enable that met the update takes effect after it
+    if (offset_clear_after_update) begin
+      logic [63:0] zero [4];
+      for (int l = 0; l < 4; l++) begin
+        zero[l] = '0;
+        offsets[l] = '0;
+      end
+      offset_add(zero, cyc + 2500);
+      offset_clear_after_update = 0;
+    end
+    if (clear_after_update) begin
+      adapt_on_cycle = cyc;
+      spacing_valid = 0;
+      clear_after_update = 0;
+    end
     scan_window = 1;
     last_push_cause = cyc + 1000;
     add_event(E_UPDATE, cyc, cyc + 1500);
@@ -760,7 +780,7 @@ module gondel_map_tb;
       add_event(E_TIMEOUT, tags[t].timeout_cycle - 1, tags[t].timeout_cycle + 2, t, tags[t].ambiguous);
       retire(t);
     end
-    if (adapt_on && threshold_hit && outstanding_list.size() == 0) close_epoch();
+    if (threshold_hit && outstanding_list.size() == 0) close_epoch();
     if (scan_window && closure_cycle + 1500 < cyc) scan_window = 0;
   endfunction
 
@@ -1115,9 +1135,10 @@ module gondel_map_tb;
     if (!s_axi_arvalid) s_axi_araddr = 16'($urandom());
     s_axi_awprot = 3'($urandom());
     s_axi_arprot = 3'($urandom());
+    // a write that waits through a core reset can act only after it
     if (s_axi_awvalid && s_axi_wvalid) begin
       if (write_wait_since == NEVER) write_wait_since = cyc;
-      if (!write_op.presented) op_presented(write_op);
+      if (!write_op.presented && !core_low) op_presented(write_op);
     end else write_wait_since = NEVER;
     if (s_axi_arvalid) begin
       if (read_wait_since == NEVER) read_wait_since = cyc;
@@ -1223,6 +1244,10 @@ module gondel_map_tb;
     end
     if (axi_outputs() !== post_sample && cyc > axi_release_cycle + 2)
       fail("AXI outputs changed between two axi_clk edges");
+    // The core reset reaches the port through a three-stage synchronizer, and a ready raised
+    // just before it lands holds for one axi_clk cycle, so the check starts 6 cycles after the fall.
+    if (core_low && cyc >= core_fall_cycle + 6 && (pre_awready || pre_wready || pre_arready))
+      fail("AXI ready output raised while the core domain is in reset");
     if ($isunknown({pre_awready, pre_wready, pre_arready, pre_bvalid, pre_rvalid}))
       fail("AXI handshake output unknown");
 
@@ -1257,7 +1282,8 @@ module gondel_map_tb;
   function automatic int expected_response(axi_op op);
     reg_info_t info;
     info = decode(op.addr);
-    if (core_low) return cyc >= core_fall_cycle + 12 ? 1 : 2;
+    // one accepted before the core reset landed may end either way, and a later one is an error of its own
+    if (core_low) return 2;
     if (cyc <= core_release_cycle + 16) return 2;
     if (access_error(op.addr, op.write, op.strb)) return 1;
     if (info.kind == R_CODEBOOK) begin
@@ -1306,23 +1332,32 @@ module gondel_map_tb;
           adapt_on = 1;
           adapt_stopping = 0;
           adapt_on_cycle = cyc;
-          entries_clear();
-          epoch_count = 0;
-          threshold_hit = 0;
           spacing_valid = 0;
-          if (outstanding_list.size() > 0) fail("bench: adaptation enabled with tags outstanding");
+          // An update still waiting for its tags ends first and takes their samples, and
+          // the clear pass follows it.
+          if (threshold_hit) begin
+            clear_after_update = 1;
+          end else begin
+            entries_clear();
+            epoch_count = 0;
+            if (outstanding_list.size() > 0) fail("bench: adaptation enabled with tags outstanding");
+          end
         end else if (!op.data[0] && adapt_on) begin
           logic [63:0] zero [4];
-          if (threshold_hit) fail("bench: adaptation disabled with an update pending");
           adapt_on = 0;
           adapt_stopping = 1;
           adapt_off_response = NEVER;
-          for (int l = 0; l < 4; l++) begin
-            zero[l] = '0;
-            offsets[l] = '0;
-          end
-          offset_add(zero, NEVER);
           last_push_cause = cyc + 700;
+          // a running update steps the offsets it started from, which are cleared after it
+          if (threshold_hit) begin
+            offset_clear_after_update = 1;
+          end else begin
+            for (int l = 0; l < 4; l++) begin
+              zero[l] = '0;
+              offsets[l] = '0;
+            end
+            offset_add(zero, NEVER);
+          end
         end
       end
       R_INTERVAL, R_TIMEOUT, R_STEP, R_SAMPLES, R_REF: begin
@@ -1376,8 +1411,10 @@ module gondel_map_tb;
       if (info.kind == R_INTERVAL) spacing_valid = 0;
       if (info.kind == R_ADAPT_CTRL && adapt_stopping && adapt_off_response == NEVER) begin
         adapt_off_response = cyc;
-        offset_due[0][offset_due[0].size() - 1] = cyc + 700;
-        for (int l = 1; l < 4; l++) offset_due[l][offset_due[l].size() - 1] = cyc + 700;
+        if (!offset_clear_after_update) begin
+          offset_due[0][offset_due[0].size() - 1] = cyc + 700;
+          for (int l = 1; l < 4; l++) offset_due[l][offset_due[l].size() - 1] = cyc + 700;
+        end
       end
       if (!okay) return;
       if (shadow.exists(op.addr)) begin
@@ -1501,6 +1538,7 @@ module gondel_map_tb;
     core_low = 1;
     core_fall_time = $realtime;
     core_fall_cycle = cyc;
+    if (write_state == 1) write_op.presented = 0;
     if (write_state == 2) begin
       write_op.pre_reset = 1;
       write_op.expect_resp = 2;
@@ -2491,6 +2529,104 @@ module gondel_map_tb;
     check_rw_registers();
   endtask
 
+  // Adaptation turned off and on again while an update waits for its tags. The samples of
+  // those tags are taken, the update ends on the last of them, and the clear pass and
+  // strobing follow it.
+  task automatic enable_in_update();
+    int pending [$];
+    int first;
+    int samples;
+    int stale;
+    int timeouts;
+    int updates;
+    longint limit;
+    longint update_end;
+    rd(A_SAMPLE_COUNT);
+    samples = int'(last_op.rdata);
+    rd(A_STALE_COUNT);
+    stale = int'(last_op.rdata);
+    rd(A_TIMEOUT_COUNT);
+    timeouts = int'(last_op.rdata);
+    rd(A_UPDATE_COUNT);
+    updates = int'(last_op.rdata);
+
+    // no sample comes back unless the test sends it
+    mon_answer = 0;
+    wr_back(A_ADAPT_INTERVAL, 8);
+    wr_back(A_ADAPT_TIMEOUT, 2000);
+    wr_back(A_ADAPT_SAMPLES, 1);
+    wr_back(A_ADAPT_STEP, 1);
+    wr_back(A_ADAPT_CTRL, 1);
+    first = strobes;
+    limit = cyc + 2000;
+    while (strobes < first + 5 && cyc < limit) @(tick);
+    if (strobes < first + 5) fail("bench: fewer than 5 strobes after adaptation was turned on");
+
+    // the sample of the third tag starts an update
+    pending = outstanding_list;
+    force_sample(pending[2], monitor_curve(tags[pending[2]].code));
+    wait_transfer();
+    cycles(40);
+    if (!threshold_hit) fail("bench: the sample did not start an update");
+    samples++;
+    rd(A_ADAPT_STATUS);
+    if (last_op.rdata[5:4] != 2'b10 || int'(last_op.rdata[3:0]) != outstanding_list.size())
+      fail($sformatf("ADAPT_STATUS reads %08h while an update waits for %0d tags", last_op.rdata,
+                     outstanding_list.size()));
+
+    wr(A_ADAPT_CTRL, 0);
+    want_resp(0, "ADAPT_CTRL write of 0 while an update waits");
+    wr(A_ADAPT_CTRL, 1);
+    want_resp(0, "ADAPT_CTRL write of 1 while an update waits");
+    rd(A_ADAPT_STATUS);
+    if (last_op.rdata[5:4] != 2'b11)
+      fail($sformatf("ADAPT_STATUS reads %08h after adaptation was turned on while an update waits", last_op.rdata));
+
+    // each outstanding tag answered in turn, each sample taken at once
+    pending = outstanding_list;
+    if (pending.size() < 2) fail("bench: fewer than 2 tags outstanding in the update");
+    foreach (pending[i]) begin
+      int t;
+      int entry;
+      t = pending[i];
+      entry = int'(error_entry(2'(tags[t].lane), tags[t].level, tags[t].previous));
+      force_sample(t, monitor_curve(tags[t].code));
+      wait_transfer();
+      cycles(40);
+      samples++;
+      if (i == pending.size() - 1) break;
+      want_count(A_SAMPLE_COUNT, samples, "SAMPLE_COUNT after a sample taken while the update waits");
+      want_count(A_STALE_COUNT, stale, "STALE_COUNT after a sample taken while the update waits");
+      want_count(A_TIMEOUT_COUNT, timeouts, "TIMEOUT_COUNT after a sample taken while the update waits");
+      rd(A_ADAPT_STATUS);
+      if (last_op.rdata[5:4] != 2'b11 || int'(last_op.rdata[3:0]) != pending.size() - 1 - i)
+        fail($sformatf("ADAPT_STATUS reads %08h after %0d of %0d tags of the update were answered", last_op.rdata,
+                       i + 1, pending.size()));
+      check_error_entries(entry, entry);
+    end
+
+    // the update ends on its last tag, long before the time-outs, and the clear pass follows
+    limit = cyc + 1000;
+    do rd(A_ADAPT_STATUS); while (last_op.rdata[5] && cyc < limit);
+    if (last_op.rdata[5]) fail("update still running 1000 cycles after its last tag was answered");
+    else if (!last_op.rdata[4]) fail("no clear pass after the update that adaptation turned on met");
+    update_end = cyc;
+    set_monitor(5, 20, 0, 0, 0, 0);
+    want_count(A_UPDATE_COUNT, updates + 1, "UPDATE_COUNT after the update");
+    want_count(A_SAMPLE_COUNT, samples, "SAMPLE_COUNT after the update");
+    want_count(A_STALE_COUNT, stale, "STALE_COUNT after the update");
+    want_count(A_TIMEOUT_COUNT, timeouts, "TIMEOUT_COUNT after the update");
+    limit = cyc + 1500;
+    while (last_strobe < update_end && cyc < limit) @(tick);
+    if (last_strobe < update_end) fail("no strobe after the clear pass that followed the update");
+
+    // the disable that met the update clears the offsets after it
+    adapt_stop();
+    wait_tables_cleared();
+    wait_quiet();
+    wr_back(A_ADAPT_TIMEOUT, 300);
+  endtask
+
   // target offsets of the adaptation run
   int target [8] = '{5, -3, 4, -6, 3, -4, 6, -5};
 
@@ -2595,6 +2731,7 @@ module gondel_map_tb;
           fail($sformatf("lane %0d level %0d offset %0d, target %0d", l, v, value, target[v]));
       end
     disable_in_scan();
+    enable_in_update();
     check_counters();
     check_rw_registers();
     if (count_sure(E_FULL) != 4) fail("bench: the FIFO burst did not overflow by 4");
@@ -2704,8 +2841,39 @@ module gondel_map_tb;
     check_rw_registers();
   endtask
 
+  // accesses presented 12 cycles after the fall of a core reset and kept until it ends
+  task automatic core_reset_with_access(axi_op write_access, axi_op read_access, bit sample_at_release = 0);
+    fork
+      core_reset_pulse(32, sample_at_release);
+      begin
+        while (!core_low) @(tick);
+        while (cyc < core_fall_cycle + 12) @(tick);
+        if (write_access != null) issue(write_access);
+        if (read_access != null) issue(read_access);
+      end
+    join
+    if (write_access != null && write_access.accept_cycle == 0 && !(write_state == 1 && write_op == write_access))
+      fail("bench: the write was not presented in the core reset");
+    if (read_access != null && read_access.accept_cycle == 0 && !(read_state == 1 && read_op == read_access))
+      fail("bench: the read was not presented in the core reset");
+  endtask
+
+  task automatic want_served_after_reset(axi_op op, string what);
+    finish_op(op);
+    if (op.aborted)
+      fail($sformatf("%s: access cut short", what));
+    else if (op.accept_cycle <= core_release_cycle)
+      fail($sformatf("%s accepted at cycle %0d, in the core reset that ended at cycle %0d", what, op.accept_cycle,
+                     core_release_cycle));
+    else if (op.resp != 2'b00)
+      fail($sformatf("%s: response %0d, expected OKAY (accepted at %0d, response at %0d)", what, op.resp,
+                     op.accept_cycle, op.response_cycle));
+  endtask
+
   task automatic test_reset_core();
     axi_op op;
+    axi_op held_write;
+    axi_op held_read;
     power_on();
     load_codebooks(3, 1);
     set_monitor(10, 40, 0, 0, 0, 0);
@@ -2714,26 +2882,23 @@ module gondel_map_tb;
     adapt_start(8, 32'hFFFF, 1, 1024);
     cycles(700);
 
-    // core reset in traffic with a write open, accesses during the reset
+    // core reset in traffic with a write open and a write presented during the reset
     op = new_op(1, a_ref(2), 32'h155);
     issue(op);
     wait_until_accepted(op);
-    fork
-      core_reset_pulse(32, 1);
-      begin
-        cycles(10);
-        rd(a_codebook(0, 0, 0));
-        want_resp(1, "codebook read during core reset");
-        wr(a_ref(1), 32'h2AA);
-        if (last_op.expect_resp != 1) fail("bench: write did not meet the core reset");
-      end
-    join
+    held_write = new_op(1, a_ref(1), 32'h2AA);
+    core_reset_with_access(held_write, null, 1);
     finish_op(op);
     // an access, host beats and a sample in the first cycle after the reset, the sample ignored
     op = new_op(0, A_ID);
     issue(op);
     finish_op(op);
-    note($sformatf("read right after the core reset: %s", op.resp == 0 ? "OKAY" : "SLVERR"));
+    if (op.resp != 2'b00 || op.rdata != ID_VALUE)
+      fail($sformatf("read of ID right after the core reset: response %0d, data %08h, expected OKAY with %08h",
+                     op.resp, op.rdata, ID_VALUE));
+    want_served_after_reset(held_write, "write to REF(1) presented in the core reset");
+    rd(a_ref(1));
+    want_data(32'h2AA, "REF(1) written in the core reset");
     settle();
     check_reset_values();
     check_error_entries();
@@ -2744,7 +2909,9 @@ module gondel_map_tb;
     adapt_start(8, 16, 1, 1024);
     wait_scan();
     fill_fifo(5);
-    core_reset_pulse(32);
+    held_read = new_op(0, a_codebook(0, 0, 0));
+    core_reset_with_access(null, held_read);
+    want_served_after_reset(held_read, "codebook read presented in the core reset");
     settle();
     cycles(600);
     check_counters();
@@ -2755,7 +2922,17 @@ module gondel_map_tb;
     cycles(100);
     set_lanes(4'h0);
     cycles(60);
-    core_reset_pulse(32);
+    // a read of ID and a write presented in the reset are served once it has ended
+    held_write = new_op(1, A_ADAPT_INTERVAL, 32'h0000_0123);
+    held_read = new_op(0, A_ID);
+    core_reset_with_access(held_write, held_read);
+    want_served_after_reset(held_write, "write to ADAPT_INTERVAL presented in the core reset");
+    want_served_after_reset(held_read, "read of ID presented in the core reset");
+    if (held_read.rdata != ID_VALUE)
+      fail($sformatf("read of ID presented in the core reset returns %08h", held_read.rdata));
+    rd(A_ADAPT_INTERVAL);
+    want_resp(0, "read of ADAPT_INTERVAL after the core reset");
+    want_data(32'h123, "ADAPT_INTERVAL written in the core reset");
     settle();
     check_reset_values();
     load_codebooks(3, 1);

@@ -1,9 +1,9 @@
 diff --git a/tb/gondel_map_tb.sv b/tb/gondel_map_tb.sv
-index 45296c8..4d7827d 100644
+index 43a0e3b..e3c6b37 100644
 --- a/tb/gondel_map_tb.sv
 +++ b/tb/gondel_map_tb.sv
-@@ -2491,6 +2491,57 @@ module gondel_map_tb;
-     check_rw_registers();
+@@ -2627,6 +2627,57 @@ module gondel_map_tb;
+     wr_back(A_ADAPT_TIMEOUT, 300);
    endtask
  
 +  // one update per step value
@@ -60,10 +60,10 @@ index 45296c8..4d7827d 100644
    // target offsets of the adaptation run
    int target [8] = '{5, -3, 4, -6, 3, -4, 6, -5};
  
-@@ -2595,6 +2646,7 @@ module gondel_map_tb;
-           fail($sformatf("lane %0d level %0d offset %0d, target %0d", l, v, value, target[v]));
+@@ -2732,6 +2783,7 @@ module gondel_map_tb;
        end
      disable_in_scan();
+     enable_in_update();
 +    step_sweep();
      check_counters();
      check_rw_registers();
