@@ -556,6 +556,12 @@ has timed out, that the late sample is counted as stale, the counters and
 ``ADAPT_STATUS`` while strobing waits and at the end, and every error entry
 against the model.
 
+In ``adapt``, adaptation is turned off and on again while an update waits for
+its tags, and each outstanding tag is then answered. Every such sample must be
+taken at once (``SAMPLE_COUNT``, ``ADAPT_STATUS`` and its error entry are read
+after each), the update must end on the last of them, and the clear pass and
+strobing must follow it.
+
 Each reset requirement and the run that covers it are listed below. Unless
 stated otherwise, a reset is held for its minimum low time and released at a
 random phase of its clock.
@@ -566,13 +572,15 @@ requirement                    run                   what the run checks
 ``rst_n`` alone                ``reset_core``        A core reset with a write open and accesses during
                                                      it. ``host_ready``, ``dac_code``, ``dac_valid`` and
                                                      ``mon_strobe`` are 0 from 6 cycles after the fall,
-                                                     the open write ends with SLVERR, the accesses wait
-                                                     and end with OKAY after the reset, and the
-                                                     registers, counters and all 256 error entries read
-                                                     their reset values after the reset push. Further
-                                                     resets while an update scan holds samples in the
-                                                     FIFO (none is counted afterwards) and with every
-                                                     lane disabled.
+                                                     no ready output is 1 from 6 cycles after the fall,
+                                                     the open write ends with OKAY or SLVERR, accesses
+                                                     presented during the reset wait and end with OKAY
+                                                     after it, and the registers, counters and all 256
+                                                     error entries read their reset values after the
+                                                     reset push. Further resets while an update scan
+                                                     holds samples in the FIFO (none is counted
+                                                     afterwards) and with every lane disabled, each
+                                                     with accesses presented during it.
 ``axi_rst_n`` alone            ``reset_axi``         AXI resets with a read open, with a read held off by
                                                      an update scan, after a write response was on the
                                                      port (the write keeps its effect), before a write
