@@ -499,21 +499,21 @@ is on a scan chain. The spares and their tie cells are named ``spare_gNN_*``.
 =================  ======  ======  ============  ==============  ===============
 level              groups  spares  tie cells     share of logic  farthest cell
 =================  ======  ======  ============  ==============  ===============
-``map_lane``       12      240     60            1.9%            43.4 um
-``gondel_map``     23      460     115           2.0%            62.9 um
+``map_lane``       12      240     60            2.1%            43.4 um
+``gondel_map``     21      420     105           2.3%            63.0 um
 =================  ======  ======  ============  ==============  ===============
 
 The share counts spares against the level's logic cells without taps, decaps
-and spares (12,352 and 23,181). The farthest cell is the largest Manhattan
+and spares (11,650 and 18,105 in run repairs-01). The farthest cell is the largest Manhattan
 distance from the centre of any logic cell to the centre of the nearest
 group, which holds every kind above.
 
 In the partition, nine groups stand on a 3 x 3 grid over the datapath east of
 the SRAMs, one in the strip of input registers west of them, and one in each
 channel between SRAM pairs. At the top, twelve stand on a 4 x 3 grid over the
-control region between the two SRAMs, five up the east strip, where the
-lanes' output buffers run (about 6,500 of the top's 23,000 cells), three up the
-west strip and one in each channel between lanes.
+control region between the two SRAMs, three up each of the east strip, where
+the lanes' output buffers run, and the west strip, and one in each channel
+between lanes.
 
 The stage ``flow/spares.tcl`` runs after the scan swap and before global
 placement. ``flow/LEVEL/spare_sites.tcl`` finds the group sites from the macro
@@ -525,8 +525,8 @@ them and repair, resizing, scan stitching, the clock tree and detailed
 placement leave them as they are. From then on every stage checks that the
 block holds the number of spares it recorded, each fixed and of its kind, with
 its inputs on spare tie cells only and its outputs open. The spares add 0.4
-points of utilization in the partition (54.4% routed, 54.0% without the
-spares, against the band of 51% to 55%).
+points of utilization in the partition (53.5% routed, 53.1% without the
+spares in run repairs-01, against the band of 51% to 55%).
 
 The sign-off configuration names no spare. Its structure check passes with
 their outputs open and their inputs tied, and no other check needs to be told

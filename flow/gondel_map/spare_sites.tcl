@@ -1,7 +1,6 @@
 # spare group sites
-# Twelve groups on a 4 x 3 grid over the control region between the two SRAMs, five up the
-# east strip where the lanes' output buffers run, three up the west strip and one in each
-# channel between lanes.
+# Twelve groups on a 4 x 3 grid over the control region between the two SRAMs, three up each
+# of the east and west strips and one in each channel between lanes.
 set lanes {}
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -25,8 +24,8 @@ foreach column {1 3 5 7} {
                                   [expr {$core_y0 + ($lane_y0 - $core_y0) * $row / 6.0}]]
     }
 }
-foreach row {1 3 5 7 9} {
-    lappend spare_sites [list [expr {($lane_x1 + $core_x1) / 2}] [expr {$lane_y0 + ($lane_top - $lane_y0) * $row / 10.0}]]
+foreach row {1 3 5} {
+    lappend spare_sites [list [expr {($lane_x1 + $core_x1) / 2}] [expr {$lane_y0 + ($lane_top - $lane_y0) * $row / 6.0}]]
 }
 foreach row {1 3 5} {
     lappend spare_sites [list [expr {($core_x0 + $lane_x0) / 2}] [expr {$lane_y0 + ($lane_top - $lane_y0) * $row / 6.0}]]
