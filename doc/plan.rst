@@ -504,9 +504,9 @@ level              groups  spares  tie cells     share of logic  farthest cell
 =================  ======  ======  ============  ==============  ===============
 
 The share counts spares against the level's logic cells without taps, decaps
-and spares (11,650 and 18,105 in run repairs-01). The farthest cell is the largest Manhattan
-distance from the centre of any logic cell to the centre of the nearest
-group, which holds every kind above.
+and spares (11,650 in run repairs-01 and 18,105 in run repairs-02). The
+farthest cell is the largest Manhattan distance from the centre of any logic
+cell to the centre of the nearest group, which holds every kind above.
 
 In the partition, nine groups stand on a 3 x 3 grid over the datapath east of
 the SRAMs, one in the strip of input registers west of them, and one in each

@@ -66,4 +66,9 @@ power-03               both             sign-off    n/a    n/a    n/a    n/a    
 clocks-01              gondel_map_1100  sign-off    n/a    n/a    n/a    n/a       n/a    n/a     :doc:`clocks-01`
 power-04               map_lane         sign-off    +35    0      +9     0         0      1,996   :doc:`power-04`
 power-05               gondel_map       sign-off    +56    0      +8     0         0      2,415   :doc:`power-05`
+repairs-01             map_lane         sign-off    +31    0      +12    0         0      2,017   :doc:`repairs-01`
+repairs-01             map_lane_1100    sign-off    +2     0      +11    0         0      2,111   :doc:`repairs-01`
+repairs-01             gondel_map       sign-off    +47    0      +10    0         0      2,287   :doc:`repairs-01`
+repairs-02             gondel_map       sign-off    +36    0      +6     0         0      n/a     :doc:`repairs-02`
+repairs-02             gondel_map_1100  sign-off    +27    0      +10    0         0      n/a     :doc:`repairs-02`
 =====================  ===============  ==========  =====  =====  =====  ========  =====  ======  ==============================
