@@ -285,8 +285,8 @@ address                         access  content                                 
                                         ``LANES`` in [7:0]
 0x0004 ``LANE_ENABLE``          RW      [3:0] lane enables                                  0
 0x0008 ``LANE_STATUS``          RO      [3:0] ``host_ready``, [7:4] drained, 0 while the    0x000000F0
-                                        lane is enabled, [8] table push pending or
-                                        running
+                                        lane is enabled once the push after a core reset
+                                        has ended, [8] table push pending or running
 0x0010 ``ADAPT_CTRL``           RW      [0] adaptation enable                               0
 0x0014 ``ADAPT_INTERVAL``       RW      [15:0] strobe interval, values below 8 act as 8     64
 0x0018 ``ADAPT_TIMEOUT``        RW      [15:0] tag time-out, values below 16 act as 16      1024
