@@ -479,11 +479,17 @@ Resets
 
 Each reset pin is asynchronous at the pin. Its assertion and its release both
 pass a three-stage synchronizer in the reset's own clock domain, so that no
-register, SRAM enable or clock-gate enable sees an asynchronous edge. In the
-core domain the partitions see the synchronized core reset 2 cycles later
-through their boundary registers. Every clock must run during a reset. Host
-beats transferred between the fall of ``rst_n`` and the fall of
-``host_ready`` are discarded with every other beat in the pipeline.
+register, SRAM enable or clock-gate enable sees an asynchronous edge. Counting
+the ``clk`` edges after the fall of ``rst_n``, the synchronized core reset
+asserts at edge 3. The partitions see it 2 cycles later through their boundary
+registers, and the register file, bridge and adaptation unit through two
+registers of their own, so all of them take the reset at edge 6 and leave it
+at the same edge after the release. The AXI port stops accepting when the
+synchronized reset asserts, so no handshake completes from edge 6 until the
+reset has ended. ``host_ready`` falls at edge 5, and no beat is transferred
+from edge 6. Every clock must run during a reset. Host beats transferred
+between the fall of ``rst_n`` and the fall of ``host_ready`` are discarded with
+every other beat in the pipeline.
 
 =============  ============================================  ======================================
 reset          what it resets                                what the ports do

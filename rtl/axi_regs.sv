@@ -1,6 +1,9 @@
 module axi_regs (
   input  logic        clk,
   input  logic        rst_n,
+  // the synchronized core reset, which the logic behind the port takes two cycles later
+  input  logic        core_rst_sync_n,
+  // the reset of the logic behind the port
   input  logic        core_rst_n,
 
   input  logic        s_axi_awvalid,
@@ -62,12 +65,13 @@ module axi_regs (
     end else begin
       case (state)
         IDLE: begin
-          // nothing is accepted while the core domain is in reset
-          if (core_rst_n && bridge_idle && s_axi_awvalid && s_axi_wvalid) begin
+          // Nothing is accepted while the logic behind the port is in reset, or will be by
+          // the next edge of this clock, at which the handshake would complete.
+          if (core_rst_sync_n && core_rst_n && bridge_idle && s_axi_awvalid && s_axi_wvalid) begin
             s_axi_awready <= 1'b1;
             s_axi_wready <= 1'b1;
             state <= TAKE_WRITE;
-          end else if (core_rst_n && bridge_idle && s_axi_arvalid) begin
+          end else if (core_rst_sync_n && core_rst_n && bridge_idle && s_axi_arvalid) begin
             s_axi_arready <= 1'b1;
             state <= TAKE_READ;
           end
@@ -77,7 +81,8 @@ module axi_regs (
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
           s_axi_arready <= 1'b0;
-          request <= core_rst_n;
+          // no request is raised once the core reset is on its way to the logic behind
+          request <= core_rst_sync_n;
           state <= WAIT;
         end
 

@@ -49,6 +49,8 @@ module gondel_map
 );
 
   logic                 core_reset_n;
+  logic [1:0]           core_logic_reset_q;
+  logic                 core_logic_reset_n;
   logic                 axi_reset_n;
   logic                 mon_reset_n;
   logic                 core_reset_mon_n;
@@ -158,8 +160,17 @@ module gondel_map
     .reset_out_n(mon_reset_core_n)
   );
 
+  // The register file, bridge and adaptation unit take the core reset two cycles after the AXI
+  // port sees it, at the edge at which the partitions' registers take it, so that the port has
+  // stopped accepting by then.
+  always_ff @(posedge clk) begin
+    core_logic_reset_q <= {core_logic_reset_q[0], core_reset_n};
+  end
+
+  assign core_logic_reset_n = core_logic_reset_q[1];
+
   assign fifo_write_reset_n = mon_reset_n && core_reset_mon_n;
-  assign fifo_read_reset_n = core_reset_n && mon_reset_core_n;
+  assign fifo_read_reset_n = core_logic_reset_n && mon_reset_core_n;
 
   // partition boundary
   always_ff @(posedge clk) begin
@@ -168,7 +179,7 @@ module gondel_map
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!core_logic_reset_n) begin
       cb_rvalid <= 4'd0;
     end else begin
       cb_rvalid <= lane_cb_rvalid;
@@ -315,7 +326,8 @@ module gondel_map
   axi_regs u_axi_regs (
     .clk            (axi_clk),
     .rst_n          (axi_reset_n),
-    .core_rst_n     (core_reset_n),
+    .core_rst_sync_n(core_reset_n),
+    .core_rst_n     (core_logic_reset_n),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -346,7 +358,7 @@ module gondel_map
 
   cfg_bridge u_cfg_bridge (
     .clk            (clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (core_logic_reset_n),
     .axi_rst_n      (axi_reset_n),
     .request        (request),
     .request_write  (request_write),
@@ -395,7 +407,7 @@ module gondel_map
   );
 
   // adaptation unit behind its own gate, open during reset and while anything is left to do
-  assign adapt_clock_enable = !core_reset_n || adapt_enable || adapt_busy || error_read || sample_valid || full_drop;
+  assign adapt_clock_enable = !core_logic_reset_n || adapt_enable || adapt_busy || error_read || sample_valid || full_drop;
 
   clock_gate u_adapt_gate (
     .clk        (clk),
@@ -406,7 +418,7 @@ module gondel_map
 
   adapt_ctrl u_adapt_ctrl (
     .clk              (adapt_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (core_logic_reset_n),
     .adapt_enable     (adapt_enable),
     .interval         (adapt_interval),
     .timeout          (adapt_timeout),

@@ -58,7 +58,9 @@ module lane_input
       dac_live_q <= 1'b0;
       dac_valid_q <= 1'b0;
     end else begin
-      ready_q <= enable_q;
+      // The port stops accepting at the edge at which the boundary register takes the reset,
+      // one edge before the lane's registers take it.
+      ready_q <= enable_q && rst_n;
       live_q <= {live_q[STAGES-1:1], ready_q};
       transfer_q <= {transfer_q[STAGES-1:2], valid_q && live_q[1]};
       dac_live_q <= live_q[STAGES];
