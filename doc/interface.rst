@@ -115,7 +115,9 @@ Ports
 
 Every input is registered at the partition boundary and every output comes
 from a register, except ``clk`` and the scan inputs. ``rst_n`` is a
-synchronous, active-low reset that the top has already synchronized.
+synchronous, active-low reset that the top has already synchronized. With
+``rst_n`` sampled 0 at edge *n*, ``host_ready`` is 0 from cycle *n* and the
+partition's registers take the reset at edge *n+1*.
 
 ==================  =====  ====================  ======  =================================
 port                dir    width                 edge    meaning
@@ -479,17 +481,21 @@ Resets
 
 Each reset pin is asynchronous at the pin. Its assertion and its release both
 pass a three-stage synchronizer in the reset's own clock domain, so that no
-register, SRAM enable or clock-gate enable sees an asynchronous edge. Counting
-the ``clk`` edges after the fall of ``rst_n``, the synchronized core reset
+register, SRAM enable or clock-gate enable sees an asynchronous edge.
+Numbering the ``clk`` edges from the one at which the core synchronizer's
+first stage takes the fall of ``rst_n`` as edge 1, the synchronized core reset
 asserts at edge 3. The partitions see it 2 cycles later through their boundary
 registers, and the register file, bridge and adaptation unit through two
 registers of their own, so all of them take the reset at edge 6 and leave it
-at the same edge after the release. The AXI port stops accepting when the
-synchronized reset asserts, so no handshake completes from edge 6 until the
-reset has ended. ``host_ready`` falls at edge 5, and no beat is transferred
-from edge 6. Every clock must run during a reset. Host beats transferred
-between the fall of ``rst_n`` and the fall of ``host_ready`` are discarded with
-every other beat in the pipeline.
+at the same edge after the release. In test mode the pin reaches their reset
+directly. The AXI slave raises no ready output from edge 4 until the logic
+behind it has left reset, so an access whose valid signals it first samples at
+edge 4 or later waits and is served after the reset. One that it accepted
+earlier completes its handshake by edge 5, and one whose handshake completes
+at edge 4 or 5 ends with SLVERR. ``host_ready`` falls at edge 5, so no beat is
+transferred from edge 6 on. Every clock must run during a reset. Host beats
+transferred between the fall of ``rst_n`` and the fall of ``host_ready`` are
+discarded with every other beat in the pipeline.
 
 =============  ============================================  ======================================
 reset          what it resets                                what the ports do
@@ -580,13 +586,13 @@ requirement                    run                   what the run checks
                                                      ``mon_strobe`` are 0 from 6 cycles after the fall,
                                                      no ready output is 1 from 6 cycles after the fall,
                                                      the open write ends with OKAY or SLVERR, accesses
-                                                     presented during the reset wait and end with OKAY
-                                                     after it, and the registers, counters and all 256
-                                                     error entries read their reset values after the
-                                                     reset push. Further resets while an update scan
-                                                     holds samples in the FIFO (none is counted
-                                                     afterwards) and with every lane disabled, each
-                                                     with accesses presented during it.
+                                                     presented 12 cycles into the reset wait and end
+                                                     with OKAY after it, and the registers, counters
+                                                     and all 256 error entries read their reset values
+                                                     after the reset push. Further resets while an
+                                                     update scan holds samples in the FIFO (none is
+                                                     counted afterwards) and with every lane disabled,
+                                                     each with accesses presented during it.
 ``axi_rst_n`` alone            ``reset_axi``         AXI resets with a read open, with a read held off by
                                                      an update scan, after a write response was on the
                                                      port (the write keeps its effect), before a write

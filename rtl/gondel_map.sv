@@ -50,7 +50,7 @@ module gondel_map
 
   logic                 core_reset_n;
   logic [1:0]           core_logic_reset_q;
-  logic                 core_logic_reset_n;
+  (* keep *) logic      core_logic_reset_n;
   logic                 axi_reset_n;
   logic                 mon_reset_n;
   logic                 core_reset_mon_n;
@@ -162,12 +162,13 @@ module gondel_map
 
   // The register file, bridge and adaptation unit take the core reset two cycles after the AXI
   // port sees it, at the edge at which the partitions' registers take it, so that the port has
-  // stopped accepting by then.
+  // stopped accepting by then. In test mode the pin reaches them directly, as at the
+  // synchronizers, and the net is kept for the same reason as theirs.
   always_ff @(posedge clk) begin
     core_logic_reset_q <= {core_logic_reset_q[0], core_reset_n};
   end
 
-  assign core_logic_reset_n = core_logic_reset_q[1];
+  assign core_logic_reset_n = scan_mode ? core_reset_n : core_logic_reset_q[1];
 
   assign fifo_write_reset_n = mon_reset_n && core_reset_mon_n;
   assign fifo_read_reset_n = core_logic_reset_n && mon_reset_core_n;
