@@ -106,7 +106,7 @@ P3  The partition's ``cfg_*``/``tap_*``         high      The south and scan bud
 P4  The top counts each partition at a fixed    medium    The top's logic power is its figure less    the power tables of runs power-04 and
     ``macro_mw.map_lane``, so subtracting a               the macros' share in the same run, and      power-05, each figure from one named run
     fixed partition total after editing it                ``macro_mw.map_lane`` is the recovered
-    would count the partition's saving four               partition's own power (18.08 mW).
+    would count the partition's saving four               partition's own power (17.99 mW).
     times at the top.
 P5  Configuration registers are reset           medium    A new gate's enable is the load enable or   no gate was added in release 1.4: the one
     synchronously, and a gate driven by their             core reset asserted, and the gate is open   tried (run power-04, x6) cost setup and

@@ -9,9 +9,9 @@ lib = { slow = "build/map_lane/views/map_lane_ss.lib", typical = "build/map_lane
 
 [power]
 # Each partition counts at its power on its own workload with its SRAMs at the specification's
-# figure, from the recovered partition's own run (18.079 mW, run power-04), and the top's two
-# SRAMs at theirs, at full read rate.
-macro_mw.map_lane = 18.08
+# figure, from the sign-off run of the partition that is handed off (17.987 mW, run
+# repairs-03), and the top's two SRAMs at theirs, at full read rate.
+macro_mw.map_lane = 17.99
 macro_mw.fakeram_256x64 = 2.0
 [[mode]]
 name = "func"

@@ -18,9 +18,9 @@ report = "build/grade1100/signoff/map_lane/report.json"
 
 [power]
 # Each partition counts at its power on its own workload in the grade's run
-# (signoff/map_lane_1100.toml), and the top's two SRAMs at the specification's figure for
-# full read rate at 1.1 GHz.
-macro_mw.map_lane = 20.8
+# (signoff/map_lane_1100.toml: 20.621 mW, run repairs-03), and the top's two SRAMs at the
+# specification's figure for full read rate at 1.1 GHz.
+macro_mw.map_lane = 20.62
 macro_mw.fakeram_256x64 = 2.2
 
 [[mode]]
