@@ -609,6 +609,16 @@ each reset in traffic          ``reset_core``,       Host beats on every lane (6
                                ``reset_axi``,        strobes and samples in flight when the reset falls.
                                ``reset_mon``         Every live beat on ``dac_code`` is compared before,
                                                      during and after the reset.
+accesses and host beats at     ``reset_core``        Core resets with a write to ``ADAPT_INTERVAL`` and a
+the fall of ``rst_n``                                read of ``ID`` whose valid signals rise from 4
+                                                     cycles before to 6 cycles after the fall, in both
+                                                     ``axi_clk`` phases, and one lane in traffic with
+                                                     ``host_valid`` held at 1. No AXI request is accepted
+                                                     and no host beat is transferred from edge 6 until 3
+                                                     edges after the release. An access first sampled at
+                                                     edge 4 or later ends with OKAY after the reset and
+                                                     takes effect, and one accepted at edge 4 or 5 ends
+                                                     with SLVERR and leaves the reset value.
 first cycle after ``rst_n``    ``reset_core``        A read is presented in the first ``axi_clk`` cycle
                                                      after the release (OKAY with the ``ID`` value), host
                                                      beats are offered from the first cycle and

@@ -176,6 +176,13 @@ module gondel_map_tb;
     return axi_low && $realtime >= axi_fall_time + 10.0 * period_ns;
   endfunction
 
+  // Edges of the last core reset at which a port must not transfer, counted from the fall of
+  // rst_n. The lanes and the logic behind the AXI port take the reset at edge 6, and the release
+  // has passed the synchronizer 3 edges after the rise.
+  function automatic bit port_closed(longint edge_no, int first);
+    return edge_no >= core_fall_cycle + first && (core_low || edge_no <= core_release_cycle + 3);
+  endfunction
+
   // codebook model
   logic [31:0] cb_word [4][GROUPS][256];
   bit cb_known [4][GROUPS][256];
@@ -281,6 +288,9 @@ module gondel_map_tb;
       if (beat.transfer) begin
         last_transfer_edge[l] = launch;
         transfers[l]++;
+        if (cyc >= 8 && port_closed(launch, 6))
+          fail($sformatf("lane %0d: host beat transferred at edge %0d after the fall of rst_n, in the core reset",
+                         l, launch - core_fall_cycle));
       end
       ring[l][launch & 31] = beat;
     end
@@ -1063,6 +1073,7 @@ module gondel_map_tb;
     longint accept_cycle;
     longint response_cycle;
     longint present_cycle;
+    longint sample_cycle;
     int valid_seen;
     bit aw_done;
     bit w_done;
@@ -1082,6 +1093,7 @@ module gondel_map_tb;
       strb = 4'hF;
       data = 0;
       present_cycle = NEVER;
+      sample_cycle = NEVER;
     endfunction
   endclass
 
@@ -1167,6 +1179,10 @@ module gondel_map_tb;
     bit r_hs;
     post_sample = axi_outputs();
     if (axi_low) return;
+    if (write_state == 1 && s_axi_awvalid && s_axi_wvalid && write_op.sample_cycle == NEVER)
+      write_op.sample_cycle = cyc;
+    if (read_state == 1 && s_axi_arvalid && read_op.sample_cycle == NEVER)
+      read_op.sample_cycle = cyc;
     aw_hs = s_axi_awvalid && pre_awready;
     w_hs = s_axi_wvalid && pre_wready;
     b_hs = s_axi_bready && pre_bvalid;
@@ -1244,10 +1260,16 @@ module gondel_map_tb;
     end
     if (axi_outputs() !== post_sample && cyc > axi_release_cycle + 2)
       fail("AXI outputs changed between two axi_clk edges");
-    // The core reset reaches the port through a three-stage synchronizer, and a ready raised
-    // just before it lands holds for one axi_clk cycle, so the check starts 6 cycles after the fall.
-    if (core_low && cyc >= core_fall_cycle + 6 && (pre_awready || pre_wready || pre_arready))
+    // A ready raised at edge 3 after the fall of rst_n is still taken at edge 5, so the port
+    // must be closed from edge 6.
+    if (core_low && cyc + 1 >= core_fall_cycle + 6 && (pre_awready || pre_wready || pre_arready))
       fail("AXI ready output raised while the core domain is in reset");
+    if (port_closed(cyc + 1, 6)) begin
+      if (pre_awready && s_axi_awvalid || pre_wready && s_axi_wvalid)
+        fail($sformatf("write accepted at edge %0d after the fall of rst_n, in the core reset", cyc + 1 - core_fall_cycle));
+      if (pre_arready && s_axi_arvalid)
+        fail($sformatf("read accepted at edge %0d after the fall of rst_n, in the core reset", cyc + 1 - core_fall_cycle));
+    end
     if ($isunknown({pre_awready, pre_wready, pre_arready, pre_bvalid, pre_rvalid}))
       fail("AXI handshake output unknown");
 
@@ -2943,6 +2965,113 @@ module gondel_map_tb;
     adapt_stop();
     wait_quiet();
     check_counters();
+
+    // accesses presented around the fall of rst_n
+    reset_offset_sweep();
+  endtask
+
+  // an access taken at edge 4 or 5 after the fall of rst_n, in the core reset
+  task automatic want_refused(axi_op op, longint fall, string what);
+    if (op.aborted)
+      fail($sformatf("%s: access cut short", what));
+    else if (op.resp != 2'b10)
+      fail($sformatf("%s accepted at edge %0d after the fall of rst_n: response %0d, expected SLVERR", what,
+                     op.accept_cycle - fall, op.resp));
+  endtask
+
+  // An access first seen by the slave at edge 4 or later must wait for the end of the reset, and
+  // one that the slave takes after the reset is an ordinary access.
+  function automatic bit served_late(axi_op op, longint fall);
+    return op.sample_cycle >= fall + 4 || op.accept_cycle > core_release_cycle;
+  endfunction
+
+  // A write and a read whose valid signals rise in cycle 'offset' after the fall of rst_n
+  // (before it when negative), and one lane live with host_valid held at 1 through the fall.
+  // In the odd phase axi_clk rises at the odd edges after the fall, in the even phase at the even
+  // ones, so the valid signals rise half-way through an axi_clk cycle in one of the two phases.
+  task automatic reset_at_offset(int offset, bit odd, int lane);
+    axi_op held_write;
+    axi_op held_read;
+    logic [31:0] interval;
+    logic [31:0] interval_after;
+    bit interval_known;
+    int lead;
+    longint fall;
+    string what;
+
+    load_codebooks(2, 1, 4'b1 << lane);
+    set_traffic(lane == 0 ? 100 : 0, lane == 1 ? 100 : 0, lane == 2 ? 100 : 0, lane == 3 ? 100 : 0);
+    set_lanes(4'b1 << lane);
+    interval = 32'h0000_0200 + 2 * (offset + 4) + odd;
+    held_write = new_op(1, A_ADAPT_INTERVAL, interval);
+    held_read = new_op(0, A_ID);
+    what = $sformatf("offset %0d, even phase", offset);
+    if (odd) what = $sformatf("offset %0d, odd phase", offset);
+
+    // cycle of the fall, reached 'lead' cycles after the accesses are presented
+    lead = offset < 0 ? -offset : 0;
+    do @(tick); while (axi_clk != (!odd ^ lead[0]));
+    if (offset < 0) begin
+      issue(held_write);
+      issue(held_read);
+      axi_start();
+      cycles(lead);
+    end
+    if (host_ready[lane] !== 1'b1 || host_valid[lane] !== 1'b1)
+      fail($sformatf("bench: lane %0d not taking beats when rst_n falls (%s)", lane, what));
+
+    fork
+      core_reset_pulse(32);
+      if (offset >= 0) begin
+        cycles(offset);
+        issue(held_write);
+        issue(held_read);
+        axi_start();
+      end
+    join
+    fall = core_fall_cycle;
+    finish_op(held_write);
+    finish_op(held_read);
+    note($sformatf("%s: write seen at edge %0d, accepted at %0d, read seen at edge %0d, accepted at %0d, last beat of lane %0d at %0d",
+                   what, held_write.sample_cycle - fall, held_write.accept_cycle - fall, held_read.sample_cycle - fall,
+                   held_read.accept_cycle - fall, lane, last_transfer_edge[lane] - fall));
+
+    // An access taken before edge 4 may end either way and is undone by the reset at edge 6.
+    if (served_late(held_read, fall)) begin
+      want_served_after_reset(held_read, $sformatf("read of ID presented at %s", what));
+      if (held_read.resp == 2'b00 && held_read.rdata != ID_VALUE)
+        fail($sformatf("read of ID presented at %s returns %08h", what, held_read.rdata));
+    end else if (held_read.accept_cycle >= fall + 4 && held_read.accept_cycle <= fall + 5) begin
+      want_refused(held_read, fall, $sformatf("read of ID presented at %s", what));
+    end
+
+    interval_known = 1;
+    interval_after = 64;
+    if (served_late(held_write, fall)) begin
+      want_served_after_reset(held_write, $sformatf("write to ADAPT_INTERVAL presented at %s", what));
+      interval_after = interval;
+    end else if (held_write.accept_cycle >= fall + 4 && held_write.accept_cycle <= fall + 5) begin
+      want_refused(held_write, fall, $sformatf("write to ADAPT_INTERVAL presented at %s", what));
+    end else if (held_write.accept_cycle > fall + 5) begin
+      interval_known = 0;
+    end
+
+    settle();
+    rd(A_ADAPT_INTERVAL);
+    want_resp(0, "read of ADAPT_INTERVAL after the core reset");
+    if (interval_known) want_data(interval_after, $sformatf("ADAPT_INTERVAL after the write presented at %s", what));
+  endtask
+
+  // core resets against accesses presented from 4 cycles before the fall of rst_n to 6 after it
+  task automatic reset_offset_sweep();
+    int count;
+    count = 0;
+    for (int odd = 0; odd < 2; odd++)
+      for (int offset = -4; offset <= 6; offset++) begin
+        reset_at_offset(offset, odd, count % 4);
+        count++;
+      end
+    check_reset_values();
   endtask
 
   task automatic test_reset_axi();
