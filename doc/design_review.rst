@@ -4,13 +4,15 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements with concrete cases, recomputing its budgets, and keeping only
 faults that could be shown. A second reading of the plan later added the cases
-S1 to S6. Each of these was fixed in the plan or the specification before
-the RTL was written. S7 was found after RTL freeze and changed the RTL, for
-the reason recorded in ``runs/rtl-01.rst``. The plan of speed grade 1100 was read
-the same way before its constraints were written, which gave G1 to G3, and
-the plan of the power recovery of release 1.4 before its first run, which gave
-P1 to P5. The last column names the testbench run (``+test=`` of the top-level
-testbench), assertion, flow check or run that covers it.
+S1 to S6. Each of these was fixed in the plan or the specification before the
+RTL was written. S7 was found after RTL freeze and changed the RTL, for the
+reason recorded in ``runs/rtl-01.rst``. The plan of speed grade 1100 was read
+the same way before its constraints were written, which gave G1 to G3, and the
+plan of the power recovery of release 1.4 before its first run, which gave P1
+to P5. The specification of the core reset's edges at the ports was read
+before its layout, which gave C1 to C6. The last column names the testbench
+run (``+test=`` of the top-level testbench), assertion, flow check or run that
+covers it.
 
 ==  ==========================================  ========  ==========================================  ==========================================
 id  failing case                                severity  fix                                         covered by
@@ -112,4 +114,32 @@ P5  Configuration registers are reset           medium    A new gate's enable is
     synchronously, and a gate driven by their             core reset asserted, and the gate is open   tried (run power-04, x6) cost setup and
     load enable alone gives them no clock in              in scan shift through its test enable.      hold on the inputs behind it and saved
     a core reset.                                                                                     0.03 mW
+C1  An access whose valid signals the AXI       medium    The specification gives the edges: an       ``reset_core`` (write and read raised in
+    slave samples at edge 2 or 3 after the                access first sampled at edge 4 or later     each cycle from 4 before to 6 after the
+    fall of rst_n completes its handshake at              waits and is served after the reset, and    fall, in both ``axi_clk`` phases)
+    edge 4 or 5, after the synchronized core              one whose handshake completes at edge 4 or
+    reset has asserted, and ends with SLVERR,             5 ends with SLVERR. The logic behind the
+    although the specification said that                  port takes the reset at edge 6.
+    accesses presented during a reset wait.
+C2  A codebook write accepted a few cycles      medium    None in this change, because the behaviour  not covered
+    before a core reset can reach the SRAM and            does not depend on it. Listed in the
+    still end with SLVERR, while the                      README's open items.
+    specification says that such an access has
+    no effect.
+C3  The assertion latency of ``axi_rst_n`` and  low       None in this change. Listed in the          ``reset_axi``, ``reset_mon`` outside those
+    ``mon_rst_n`` is not stated, so a response            README's open items.                        edges
+    or a sample at the first edges of those
+    resets has no stated outcome.
+C4  Edges counted from the fall of ``rst_n``    low       Edges are counted from the one at which     ``reset_core`` (falls away from the edges)
+    come one edge late when the fall meets the            the synchronizer's first stage takes the
+    first stage's setup window.                           fall.
+C5  The partition's reset is stated only at     low       Stated at the pin: ``rst_n`` sampled 0 at   host monitor of every run (no beat from
+    the top, so the edge at which                         edge *n* gives ``host_ready`` = 0 from      edge 6); ``reset_core``
+    ``host_ready`` falls has no rule at the               cycle *n* and resets the registers at edge
+    partition's pin.                                      *n+1*.
+C6  The two registers added ahead of the core   low       The core logic's reset takes the pin        synthesized netlist read (the kept net's
+    logic's reset leave it out of the                     directly in test mode, through a kept mux   mux); no test-mode run
+    test-mode bypass, against the plan's                  as at the synchronizers.
+    statement that the pins reach every reset
+    net in shift mode.
 ==  ==========================================  ========  ==========================================  ==========================================
