@@ -97,6 +97,8 @@ file                   content
                        and 15
 ``gondel_map.txt``     the change file of the metal-only stage on the top's routed
                        base layout
+``earlier/``           the change files for earlier base layouts, each naming the
+                       commits at which it runs; neither make nor CI reads them
 =====================  ============================================================
 
 ``make rev2`` applies both patches to a copy of the sources in ``build/gondel_map_rev2``
