@@ -71,4 +71,6 @@ repairs-01             map_lane_1100    sign-off    +2     0      +11    0      
 repairs-01             gondel_map       sign-off    +47    0      +10    0         0      2,287   :doc:`repairs-01`
 repairs-02             gondel_map       sign-off    +36    0      +6     0         0      n/a     :doc:`repairs-02`
 repairs-02             gondel_map_1100  sign-off    +27    0      +10    0         0      n/a     :doc:`repairs-02`
+repairs-03             map_lane         sign-off    +31    0      +11    0         0      2,006   :doc:`repairs-03`
+repairs-03             map_lane_1100    sign-off    +0     0      +12    0         0      2,103   :doc:`repairs-03`
 =====================  ===============  ==========  =====  =====  =====  ========  =====  ======  ==============================
