@@ -58,6 +58,8 @@ level                  verdict     checks
 =====================  ==========  ============================================
 ``map_lane``           OPEN        27 passed; open: mutants (pending, tool)
 ``map_lane_1100``      OPEN        27 passed; open: mutants (pending, tool)
+``gondel_map``         OPEN        28 passed; open: levels (pending)
+``gondel_map_1100``    OPEN        28 passed; open: levels (pending)
 =====================  ==========  ============================================
 
 The mutant check failed as in every run since release 1.0: with no mutant on,
