@@ -567,6 +567,12 @@ not outstanding, that strobing waits on the lost tag and resumes once the tag
 has timed out, that the late sample is counted as stale, the counters and
 ``ADAPT_STATUS`` while strobing waits and at the end, and every error entry
 against the model.
+The run ends with four rounds at an ``ADAPT_INTERVAL`` of 32 in which a tag
+times out in the cycle of a strobe. In round *k* (0 to 3) the time-out is
+4 + *k* intervals and only the first *k* tags are answered, each after tag *k*
+has been strobed, so tag *k* times out in the cycle of the strobe that finds
+4 + *k* tags outstanding. Once every tag of a round has timed out,
+``ADAPT_STATUS`` must show none outstanding.
 
 In ``adapt``, adaptation is turned off and on again while an update waits for
 its tags, and each outstanding tag is then answered. Every such sample must be

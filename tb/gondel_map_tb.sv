@@ -2861,6 +2861,42 @@ module gondel_map_tb;
     want_adapt_status(0, next_tag, "ADAPT_STATUS at the end");
     check_error_entries();
     check_rw_registers();
+    timeout_at_strobe();
+  endtask
+
+  // Only the first 'answered' tags of a round are answered, each after tag 'answered' is strobed. At a
+  // time-out of 4 + answered intervals, tag 'answered' then times out in the cycle of the strobe that
+  // finds 4 + answered tags outstanding. Once the round has timed out no tag may be left outstanding.
+  task automatic timeout_at_strobe();
+    int interval;
+    int first;
+    int first_tag;
+    int held;
+    longint limit;
+    interval = 32;
+    wr_back(A_ADAPT_INTERVAL, interval);
+    for (int answered = 0; answered < 4; answered++) begin
+      held = 4 + answered;
+      wr_back(A_ADAPT_TIMEOUT, held * interval);
+      set_monitor(answered * interval + 16, answered * interval + 40, 0, 0, 0, 0);
+      first = strobes;
+      first_tag = next_tag;
+      for (int k = answered; k <= held + answered; k++) mon_plan[first + 1 + k] = MON_LOST;
+      wr_back(A_ADAPT_CTRL, 1);
+      limit = cyc + 2000;
+      while (strobes < first + held + answered + 1 && cyc < limit) @(tick);
+      if (strobes < first + held + answered + 1)
+        fail($sformatf("bench: only %0d strobes with %0d tags answered", strobes - first, answered));
+      wr(A_ADAPT_CTRL, 0);
+
+      // the time-out must meet the strobe exactly, or the round proves nothing
+      if (tags[(first_tag + held + answered) % 256].strobe_cycle - tags[(first_tag + answered) % 256].strobe_cycle
+          != held * interval)
+        fail($sformatf("bench: tag %0d did not time out at a strobe", (first_tag + answered) % 256));
+      wait_quiet();
+      want_adapt_status(0, next_tag, $sformatf("ADAPT_STATUS after a time-out at a strobe, %0d outstanding", held));
+    end
+    check_counters();
   endtask
 
   // accesses presented 12 cycles after the fall of a core reset and kept until it ends
