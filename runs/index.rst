@@ -75,4 +75,5 @@ repairs-03             map_lane         sign-off    +31    0      +11    0      
 repairs-03             map_lane_1100    sign-off    +0     0      +12    0         0      2,103   :doc:`repairs-03`
 repairs-03             gondel_map       sign-off    +85    0      +5     0         0      2,309   :doc:`repairs-03`
 repairs-03             gondel_map_1100  sign-off    +52    0      +8     0         0      2,523   :doc:`repairs-03`
+repairs-03             gondel_map_rev2  sign-off    +85    0      +5     0         0      2,309   :doc:`repairs-03`
 =====================  ===============  ==========  =====  =====  =====  ========  =====  ======  ==============================

@@ -60,6 +60,7 @@ level                  verdict     checks
 ``map_lane_1100``      OPEN        27 passed; open: mutants (pending, tool)
 ``gondel_map``         OPEN        28 passed; open: levels (pending)
 ``gondel_map_1100``    OPEN        28 passed; open: levels (pending)
+``gondel_map_rev2``    OPEN        29 passed; open: levels (pending)
 =====================  ==========  ============================================
 
 The mutant check failed as in every run since release 1.0: with no mutant on,
@@ -88,3 +89,71 @@ partition (``power.macro_mw.map_lane`` 17.99 and 20.62 mW), from the working
 build's power check of the same layouts. The grade's partition meets 0.909 ns
 by 0.1 ps at SS (+2.1 ps in run repairs-01), on a configuration input into
 its register.
+
+Tops
+----
+
+==============================  =============================  =============================
+figure                          ``gondel_map`` (revision 2)    ``gondel_map_1100``
+==============================  =============================  =============================
+setup at SS                     +85.4 ps (``ADAPT_INTERVAL``   +51.8 ps (within the
+                                into the strobe counter)       accumulator)
+hold at SS, FF                  +31.1, +5.1 ps                 +30.7, +8.3 ps
+clock slew at TT                44.3 ps                        20.7 ps
+power, workload at TT           82.69 mW, 6.72 mW logic        95.49 mW, 8.60 mW logic
+static drop VDD, VSS            1.129%, 1.027%                 1.295%, 1.177%
+coverage, lines and branches    98.6%, 96.45% (base 96.43%)    98.6%, 96.45%
+mutants                         28 of 30, 20 of 20             27 of 30, 20 of 20
+standard-cell area              2,309 um2                      2,523 um2
+==============================  =============================  =============================
+
+Revision 2 changed 18 nets of the base layout with no cell added, removed,
+resized or moved. Its frozen, equivalence and RTL checks passed, and its
+timing, drop and power equal the base's within rounding.
+
+The mutant check of the grade's top left mutant 13 alive, besides survivors
+8 (a stripe clock gate held open, power only) and 28 (which the base leaves as
+well): the compare that sets tag slot 3 valid ignores bit 2 of the free slot,
+so a strobe into slot 7 in the cycle at which slot 3 retires keeps slot 3
+valid. The base's draw catches it in ``adapt`` when that coincidence happens,
+and at 0.909 ns the check's simulator left nothing that the bench reads. The
+grade still passed the bar (90% against 85%). Commit dafb65f gives
+``tag_reuse`` four rounds in which a tag times out in the cycle of a strobe at
+each of slots 0 to 3. The grade top's mutant check run alone at that commit in
+the working build (``--only mutants``, revision 2's sources of dafb65f)
+caught mutant 13 in ``tag_reuse``: 28 of 30 and 20 of 20, survivors 8 and 28.
+
+Own checks
+----------
+
+The run ended after 11,784 s with 66 steps passed and none failed: 35 of the
+base (the five builds and sign-off runs, then every own check and its
+self-test) and 31 of the grade. Its own checks' figures:
+
+==============================  =============================  =============================
+figure                          base                           grade 1100
+==============================  =============================  =============================
+flat setup SS, hold SS, FF      +84.3, +31.4, +7.0 ps          +32.6, +32.1, +8.4 ps
+flat, into the partitions SS    +91.2 ps                       +120.6 ps
+flat, out of the partitions SS  +149.9 ps                      +148.5 ps
+top ``clk`` skew SS, FF         26.4, 29.4 ps                  8.8, 11.9 ps
+top ``clk`` insertion SS, FF    -0.3, -1.9 ps                  +7.3, -7.7 ps
+top ``axi_clk`` insertion SS    +6.7 ps                        +0.9 ps
+spares, top                     420, 2.3% of logic cells       420, 2.1%
+stage margin ``clk``            partition +5.5, top -4.4 ps    partition +0.9, top +3.3 ps
+RC correlation                  signal -5.5%, clock +1.5%,     signal -5.7%, clock -2.0%,
+                                register paths 1.3% mean       register paths 1.2% mean
+drop sum VDD, VSS               1.261%, 1.170%                 1.481%, 1.373%
+timing models                   every arc within 10 ps         every arc within 10 ps
+mutant stand-in, partition      28 of 30, 20 of 20             28 of 30, 20 of 20
+==============================  =============================  =============================
+
+Revision 2's flat timing read within 3 ps of the base's.
+
+Unchecked
+---------
+
+Release bars (``signoff run --release``) were not run. The mutant rerun of the
+grade's top is the only check made after commit 1747ecd; the other levels'
+mutant figures come from the bench before commit dafb65f, which only adds to
+``tag_reuse``. ``runs/signoff.csv`` holds the figures that this run recorded.
