@@ -127,8 +127,9 @@ Own checks
 ----------
 
 The run ended after 11,784 s with 66 steps passed and none failed: 35 of the
-base (the five builds and sign-off runs, then every own check and its
-self-test) and 31 of the grade. Its own checks' figures:
+base (the builds and sign-off runs of its three levels, then every own check
+and its self-test) and 31 of the grade (its two levels, then its own checks).
+Their figures:
 
 ==============================  =============================  =============================
 figure                          base                           grade 1100
